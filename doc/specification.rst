@@ -1,0 +1,541 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst    Interpolator specification and implementation plan
+.. ----------------------------------------------------------------------------
+
+==========================================================
+MCI Motion-Compensated Picture Interpolator: Specification
+==========================================================
+
+1. Design
+=========
+
+The interpolator ``mci`` produces the in-between picture of a 1080p 120 Hz
+frame-rate converter. It reads the previous and the next frame from memory
+over an AXI4 read port, takes one motion vector for each 8x8 block from the
+motion estimator, and streams the interpolated picture as 4:2:2 pixels to the
+display back end. It is one flat block on sky130hd with a core clock of
+106 MHz and an APB register port on its own 40 MHz clock.
+
+For each output pixel the block scales its block's vector by the frame phase,
+fetches the previous and the next frame at the resulting eighth-pixel
+positions by bilinear interpolation, and blends the two by the phase. Covered
+blocks take the previous frame only and uncovered blocks the next frame only.
+The motion-compensated value is mixed by the block's confidence with a
+fallback, a cascaded median of the two fetched samples, their mean and the
+zero-vector average.
+
+1.1 Picture format
+------------------
+
+A pixel is 16 bits: luma Y in bits 7:0 and one chroma sample C in bits 15:8.
+Even columns carry Cb and odd columns Cr. A 32-bit memory word holds one
+pixel pair, the even pixel in bits 15:0 and the odd pixel in bits 31:16, so
+the bytes are Y0, Cb, Y1, Cr from the lowest address. A frame buffer holds
+lines of ``W`` pixels at a line pitch of ``PITCH`` bytes from a base address.
+The word of line ``y`` and word column ``w`` (pixels ``2w`` and ``2w+1``)
+lies at ``BASE + y * PITCH + 4 * w``.
+
+The picture is ``W = 64 * TILES`` pixels wide and ``H = 8 * ROWS`` lines high,
+with 1 <= TILES <= 30 and 1 <= ROWS <= 135, so 1920 x 1080 is the largest
+picture. The picture is worked in tiles of 64 x 8 pixels (eight 8x8 blocks
+side by side), tile rows top to bottom and tiles left to right, so blocks are
+processed in raster order, which is the order in which vectors arrive.
+
+1.2 Output order
+----------------
+
+Every block gives 16 output beats of four pixels. Beat ``2r + h`` of a block
+holds row ``r`` (0 to 7) and columns ``4h`` to ``4h+3`` of the block, pixel
+``4h + j`` in bits ``16j+15:16j`` of ``m_axis_tdata``. Blocks follow in raster
+order. ``m_axis_tlast`` marks the last beat of every block and
+``m_axis_tuser`` the first beat of a frame.
+
+2. Function
+===========
+
+All arithmetic in this section is exact on integers. ``>>`` is an arithmetic
+shift (floor division by a power of two), ``clamp(a, lo, hi)`` is
+``min(max(a, lo), hi)``, and ``med3(a, b, c)`` is
+``max(min(a, b), min(max(a, b), c))``. Pixel operations apply to Y and C
+separately, each as an unsigned 8-bit value.
+
+2.1 Vector records
+------------------
+
+The estimator sends one 32-bit record per block in raster order.
+
+.. table:: Vector record fields
+
+   ======= ============ =====================================================
+   Bits    Field        Meaning
+   ======= ============ =====================================================
+   11:0    vx           horizontal vector, quarter pixels, signed, right > 0
+   23:12   vy           vertical vector, quarter pixels, signed, down > 0
+   29:24   confidence   0 (none) to 63 (full)
+   31:30   class        0 normal, 1 covered, 2 uncovered, 3 reserved
+   ======= ============ =====================================================
+
+A vector ``v`` describes motion from the previous to the next frame: a point
+at ``p`` in the previous frame is at ``p + v / 4`` pixels in the next frame.
+Class 3 is treated as normal and counted in CLASS3_COUNT.
+
+2.2 Vector conditioning
+-----------------------
+
+The block rows have ``C = 8 * TILES`` blocks. Each block's vector is replaced
+by a cascaded 3x3 median of the received vectors, for vx and vy separately:
+
+``m(r, c) = med3(row(r-1, c), row(r, c), row(r+1, c))`` with
+``row(i, c) = med3(v(i, c-1), v(i, c), v(i, c+1))``.
+
+Indices outside the picture are clamped to it (``v(-1, c) = v(0, c)``,
+``v(r, C) = v(r, C-1)`` and so on), so a picture one block high or one tile
+wide is conditioned like any other. Confidence and class are the block's own.
+
+2.3 Offsets
+-----------
+
+The frame phase ``k`` (PHASE register, 0 to 8) places the output picture at
+``k / 8`` of the way from the previous to the next frame. With ``v`` the
+conditioned vector of the block in quarter pixels, the offsets toward the
+previous and the next frame in eighth pixels are, for x and y alike:
+
+``dp = -((k * v + 2) >> 2)``
+
+``dn = dp + 2 * v``
+
+So ``k * v / 4`` is rounded to the nearest integer, halves upward, before it
+is negated. Both values fit 14-bit signed arithmetic (v = -2048 at k = 8 gives
+dp = 4096). Each offset is then clamped to what the window holds:
+
+.. table:: Offset clamps in eighth pixels
+
+   ========= ====== ====== =========================================
+   Axis      Low    High   Reason
+   ========= ====== ====== =========================================
+   x         -120   119    window columns 16 pixels beyond the tile
+   y         -32    31     window lines 4 beyond the tile
+   ========= ====== ====== =========================================
+
+The clamped offset ``d`` splits into an integer part ``di = d >> 3`` and a
+fraction ``f = d & 7``.
+
+2.4 Bilinear sample
+-------------------
+
+For output pixel ``(x, y)`` and one frame with clamped offset ``(dx, dy)``, let
+``sx = x + dxi`` and ``sy = y + dyi``. Coordinates beyond the picture edge
+take the edge pixel:
+
+* luma columns ``l0 = clamp(sx, 0, W-1)`` and ``l1 = clamp(sx+1, 0, W-1)``;
+* the chroma parity ``p = x & 1`` and ``o = dxi & 1``; chroma columns
+  ``c0 = clamp(sx - o, p, W-2+p)`` and ``c1 = clamp(sx - o + 2, p, W-2+p)``,
+  which always carry the chroma kind of the output pixel, with weight
+  ``wc = fx + 8 * o`` in sixteenths;
+* lines ``t0 = clamp(sy, 0, H-1)`` and ``t1 = clamp(sy+1, 0, H-1)``.
+
+With ``Y(col, line)`` and ``C(col, line)`` the frame's samples:
+
+``hy(t) = (8 - fx) * Y(l0, t) + fx * Y(l1, t)``
+
+``Ys = ((8 - fy) * hy(t0) + fy * hy(t1) + 32) >> 6``
+
+``hc(t) = (16 - wc) * C(c0, t) + wc * C(c1, t)``
+
+``Cs = ((8 - fy) * hc(t0) + fy * hc(t1) + 64) >> 7``
+
+The sample from the previous frame with ``dp`` is ``P`` and from the next
+frame with ``dn`` is ``N``. A zero offset returns the pixel itself.
+
+2.5 Blend, fallback and mix
+---------------------------
+
+For each component:
+
+* zero-vector average ``Z = (prev(x, y) + next(x, y) + 1) >> 1``;
+* phase mean ``M = ((8 - k) * P + k * N + 4) >> 3``;
+* motion-compensated value ``MC`` is ``P`` for class 1, ``N`` for class 2, and
+  ``M`` for classes 0 and 3;
+* fallback ``F = med3(med3(P, N, Z), M, Z)``;
+* mix weight ``w = min(16, max(0, confidence - CONF_LOW) << CONF_SLOPE)``;
+* output ``(w * MC + (16 - w) * F + 8) >> 4``.
+
+A still picture (all vectors zero) is reproduced exactly at every phase.
+
+3. Frame windows and rebanking
+==============================
+
+3.1 Window ring
+---------------
+
+Each frame has a window of 96 word columns (192 pixels) by 16 lines, 1,536
+words, the capacity of the three 512x32 banks of the earlier release. The
+window is held in six 256x32 banks (sky130_sram_1kbyte_1rw1r_32x256_8).
+Window column ``c`` (0 to 95) of window line ``l`` (0 to 15) lies in bank
+``c mod 6`` at address ``16 * l + c div 6``.
+
+The window is a ring in columns. The ring is split into six groups of 16
+columns, group ``g`` holding columns ``16g`` to ``16g+15``. For tile row ``R``
+(picture lines ``y0 = 8R`` to ``y0 + 7``), picture word column ``w`` lies in
+window column ``(B + 8 + w) mod 96`` and picture line ``y`` in window line
+``y - y0 + 4``. ``B`` is 0 for tile row 0 and grows by ``W/2 + 16`` modulo 96
+for each later tile row.
+
+The tile with left edge ``x0`` uses the words ``x0/2 - 8`` to ``x0/2 + 39``
+(pixels ``x0 - 16`` to ``x0 + 79``) of lines ``y0 - 4`` to ``y0 + 11``: three
+groups. The first tile of a tile row needs three new groups, and every later
+tile two, since its first group is the previous tile's last. A tile row thus
+takes ``2 * TILES + 1`` groups, numbered in a running sequence over the frame
+(sequence ``s`` in ring group ``s mod 6``). Words and lines outside the
+picture are never fetched and never reach arithmetic.
+
+3.2 Footprints
+--------------
+
+A block at ``(bx, by)`` with clamped offsets ``(dx, dy)`` for one frame reads
+two footprints of that frame.
+
+The shifted footprint is 9 lines of 6 words (12 pixels). Its first pixel
+column and line are
+
+``fs = clamp((bx + dxi - 1) & ~1, 0, W - 12)``
+
+``fl = max(0, min(by + dyi, H - 9))``
+
+and it covers every column ``l0, l1, c0, c1`` and every line ``t0, t1`` of
+the block's 64 pixels. For a picture 8 lines high, line 8 of the footprint
+lies below the picture; it is read but never selected.
+
+The co-located footprint is 8 lines (``by`` to ``by+7``) of 4 words (pixels
+``bx`` to ``bx+7``) and is always inside the picture.
+
+3.3 Why no footprint can conflict
+---------------------------------
+
+Any six consecutive window columns, including across the ring's wrap since 96
+is a multiple of 6, lie in six different banks. A footprint line is at most
+six consecutive words, so it is read in one cycle with one access per bank.
+The same holds for the four words of a co-located line. Reads use each bank's
+read-only port and fills its read-write port, and a fill only ever writes a
+group that no remaining read can touch (section 4.2), so the two ports never
+meet on one address.
+
+3.4 Bank mapping, earlier and new
+---------------------------------
+
+The table below compares the frozen mapping with the new one for one frame.
+
+.. table:: Window bank mapping
+
+   ================== ================================ ================================
+   Item               Earlier release                  This release
+   ================== ================================ ================================
+   Banks per window   three 512x32                     six 256x32
+   Capacity           1,536 words                      1,536 words
+   Bank of column c   not used here                    c mod 6
+   Address            not used here                    16 l + c div 6
+   ================== ================================ ================================
+
+4. Data flow and schedule
+=========================
+
+4.1 Units
+---------
+
+The block contains the units below, each in a module of its own.
+
+.. table:: Units
+
+   ====================== ========================== =========================================================
+   Unit                   Module                     Function
+   ====================== ========================== =========================================================
+   Tile fetcher           mci_tile_fetcher           AXI4 read manager, fills both windows group by group
+   Frame windows          mci_window (2)             six banks each, the ring of section 3
+   Vector conditioner     mci_vector_conditioner     record input, two block rows in two banks, 3x3 median
+   Block stager           mci_block_stager           offsets, read schedule, staging, row select, alignment
+   Pixel lanes            mci_pixel_lane (4)         bilinear samples, blend, fallback, mix
+   Output packer          mci_output_packer          latency hold, credit FIFO, AXI4-Stream manager
+   Registers              mci_registers              APB registers, start and done handshakes with clk
+   ====================== ========================== =========================================================
+
+Wrappers hold every cell that is not inferred: ``mci_sram_256x32`` (the
+macro, with registers on all its inputs), ``mci_clock_gate``
+(sky130_fd_sc_hd__sdlclkp), ``mci_sync`` (two-flop synchronizer) and
+``mci_reset_sync``. ``mci_pkg`` holds the parameters.
+
+4.2 Fetch
+---------
+
+The fetcher claims ring groups in sequence order, one at a time, as soon as
+the ring group is free, and fills each claimed group for both frames. For
+each line of the group's tile row that lies inside the picture (``y0 - 4`` to
+``y0 + 11`` clamped to 0 to ``H - 1``) and each frame, it issues one burst for
+the group's words that lie inside the picture: two beats, or one beat for the
+first group of a row's first tile and the last group of a row's last tile.
+A two-beat burst that would cross a 4 KB boundary is split into two one-beat
+bursts. The order of bursts within the claimed groups is free. At most 48
+bursts are outstanding. Bursts use one ID, so data returns in order.
+
+A group is released when the last block that can touch it has had its last
+read latched by the banks: the first group of a tile after that tile's
+fourth block (block 3), its second group after the tile's last block, and the
+third group of a row's last tile after that tile's last block too. The third
+group of any other tile is the next tile's first. Six ring groups give one
+tile in use, the next tile filled and the one after that started, which
+hides a memory latency of 75 cycles at 18 cycles a block with 48 bursts in
+flight.
+
+A beat of eight words is written into the banks four words a cycle. An error
+response (``m_axi_rresp`` not 0) is counted in AXI_ERRORS and the beat is
+written as received.
+
+4.3 Read schedule
+-----------------
+
+A block takes 18 cycles. In them all six banks of both windows are read once
+a cycle in the order S0, S1, C0, S2, C1, S3, C2, S4, C3, S5, C4, S6, C5, S7,
+C6, S8, C7 (S a shifted line, C a co-located line), then one idle cycle. A
+block's reads start only when its vector is present and all groups of its
+tile are filled. Otherwise the schedule idles, which makes a bubble, not a
+stall.
+
+Read data leaves a macro after the falling edge and is written straight into
+the staging line of its bank and line, with no steering logic on that path.
+A read that has been issued always lands in staging. Staging holds one block.
+Output row ``r`` uses shifted lines ``t0 - fl`` and ``t1 - fl`` and
+co-located line ``r``, all present three cycles after its last read.
+
+The pipeline behind the schedule advances on output credit, as one, through
+clock gates. With the stream ready, a block leaves every 18 cycles.
+
+4.4 Latency
+-----------
+
+The latency counts from the cycle in which a block's first read address is
+latched by the banks (cycle 0) to the cycle in which its first beat is valid
+at ``m_axis_tdata``, with no contention. It is exactly 29 cycles for every
+block, phase and vector, because the chip's line-delay matching depends on
+it. The table below gives the stages.
+
+.. table:: Latency by stage
+
+   ============================================== ========
+   Step                                           Cycles
+   ============================================== ========
+   S0, S1 and C0 written into staging             3
+   Row select per bank, registered                1
+   Alignment of the 12-pixel lines, tap indices   1
+   Bilinear taps and interpolation                3
+   Phase mean and zero-vector average             1
+   Fallback medians                               2
+   Confidence mix                                 2
+   Latency hold                                   14
+   Packer FIFO and output register                2
+   Total                                          29
+   ============================================== ========
+
+4.5 Throughput
+--------------
+
+At 18 cycles a block the pixel rate is 64 x 106 / 18 = 376.9 Mpix/s, against
+297 Mpix/s for 1080p at 120 Hz with blanking. A tile needs 128 beats (160 for
+a row's first tile) in 144 cycles of the bus. With 48 two-beat bursts in
+flight the fetch keeps that rate up to a memory latency of
+``48 * 2 / (128 / 144) - 2 = 106`` cycles from address to first data beat;
+the block rate is stated for memory latencies up to 75 cycles.
+
+5. Clocks, resets and modes
+===========================
+
+5.1 Clocks
+----------
+
+The clocks are asynchronous to each other. The table gives them by mode.
+
+.. table:: Clocks
+
+   ======= ======== =================== ========= ===================
+   Clock   Port     func                shift     Uncertainty
+   ======= ======== =================== ========= ===================
+   Core    clk      9.433 ns (106 MHz)  40 ns     hold 0.05, setup 0.30 ns
+   APB     pclk     25 ns (40 MHz)      40 ns     hold 0.05, setup 0.75 ns
+   ======= ======== =================== ========= ===================
+
+5.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
+asserted asynchronously and released through ``mci_reset_sync`` (two flops),
+which ``scan_mode`` bypasses. ``rst_n`` is also the ARESETn of the AXI4 port
+and the reset of the vector and stream links, which the neighbours share.
+
+``rst_n`` alone abandons the frame in progress. ``m_axi_arvalid``,
+``m_axi_rready``, ``vec_ready`` and ``m_axis_tvalid`` are low while the core is
+in reset, and bursts outstanding at the reset are forgotten. The APB side
+sees the core reset as a synchronized level: STATUS.CORE_RESET reads 1,
+BUSY reads 0 and START is refused with ``apb_pslverr`` for as long as it
+lasts. The abandoned frame sets no DONE. After the reset the core acts on a
+start request only once it has seen the request low, and waits for START.
+
+``presetn`` alone resets the APB registers but not the configuration
+registers, which have no reset, and it does not stop a running frame. The
+core finishes the frame, and DONE is set at its end as usual. ``apb_pready``
+is low while ``presetn`` is asserted and for 4 ``pclk`` cycles after the
+released reset reaches the APB logic, so that BUSY then reads the core's
+synchronized state.
+
+5.3 Start and done handshakes
+-----------------------------
+
+START raises a request level from ``pclk``. The core, once idle and having
+seen the request low since its reset, samples the configuration registers,
+starts the frame and raises its acknowledge; the request then falls and the
+acknowledge follows. The configuration registers are held stable from START
+until the acknowledge has been seen. At the frame's end the core holds its
+counters and raises a done request; the APB side captures the counters, sets
+DONE and acknowledges, and both levels fall in turn. Every level crosses
+through ``mci_sync``.
+
+5.4 Modes
+---------
+
+The block has two modes.
+
+.. table:: Modes
+
+   ======= =========== ========= =======================================
+   Mode    scan_mode   scan_en   Notes
+   ======= =========== ========= =======================================
+   func    0           0         normal operation
+   shift   1           1         scan shift at 25 MHz, resets held inactive
+   ======= =========== ========= =======================================
+
+Every flop is a scan flop on one of 16 chains (15 on ``clk``, 1 on ``pclk``).
+Clock gates take ``scan_en`` on their test enable.
+
+6. Implementation
+=================
+
+6.1 Unit interfaces
+-------------------
+
+The top level ``rtl/mci.sv`` fixes every unit's ports. The timing between
+units follows from the latency table. Cycle numbers below count from cycle 0
+of section 4.4.
+
+* The stager drives the read request of a bank two cycles ahead of cycle 0.
+  The wrapper registers it in cycle -1 and the macro latches it at the start
+  of cycle 0. ``block_read_start`` is high in cycle 0 of every block.
+* Staging lines load at the end of the cycle in which their data leaves the
+  macro. Row select registers load at the end of cycle 3 for beat 0 and
+  alignment registers at the end of cycle 4, so the stager's outputs to the
+  lanes (lines, co-located pixels, tap indices, block fields and beat tags)
+  are valid in cycle 5 for beat 0 and in cycle ``5 + b`` for beat ``b``.
+* Each lane has 8 pipeline stages; its pixel is valid in cycle 13 for beat 0.
+* The packer delays the beat tags by 8 to meet the lane outputs, holds beats
+  for 14 stages, writes them into its FIFO and then its output register
+  (cycle 29 for beat 0).
+* ``advance`` from the packer is a register. In a cycle with ``advance`` low,
+  every pipeline register from the schedule to the end of the hold keeps its
+  value. Reads already issued still land in staging. With
+  ``m_axis_tready`` held high, ``advance`` stays high.
+
+The stager's lane outputs are:
+
+* ``prev_top_line``, ``prev_bottom_line``, ``next_top_line``,
+  ``next_bottom_line``: the 12-pixel shifted-footprint lines ``t0 - fl`` and
+  ``t1 - fl`` of each frame for the beat's row, pixel ``i`` (column ``fs + i``)
+  in bits ``16i+15:16i``;
+* ``prev_colocated``, ``next_colocated``: the co-located pixel of each lane
+  (lane ``j`` in bits ``16j+15:16j``);
+* ``prev_taps``, ``next_taps``: for lane ``j``, in bits ``16j+15:16j``, the
+  indices ``l0 - fs``, ``l1 - fs``, ``c0 - fs`` and ``c1 - fs`` from the low
+  nibble up;
+* ``prev_fx``, ``prev_fy``, ``prev_chroma_weight`` and the same for next: the
+  fractions and ``wc``;
+* ``beat_phase`` (k), ``beat_class`` and ``beat_mix_weight`` (w, 0 to 16);
+* ``beat_valid``, ``beat_block_last``, ``beat_frame_first``,
+  ``beat_frame_last``.
+
+The fetcher and stager share two counts: ``group_filled`` pulses once for
+each group, in sequence order, after all its words of both frames have been
+written into the banks, and ``group_release`` (0 to 2) gives the groups
+released in a cycle.
+
+6.2 Pipelining for 106 MHz
+--------------------------
+
+At the slow corner a full adder or a 4-input mux takes about 1.2 ns, so one
+stage holds about six such levels after the clock-to-output, setup,
+uncertainty and derate. The bilinear sample is split into a tap-select and
+horizontal-product stage, a vertical-product stage and a rounding stage. The
+half-cycle path from a macro's read data to staging has about 4 ns, since the
+data leaves the macro about 0.4 ns after the falling edge.
+
+7. Floorplan, power and clock tree
+==================================
+
+7.1 Outline
+-----------
+
+The outline is a rectangle of about 1.6:1, sized so that standard cells,
+macros and their 10 um halos fill 58% of the core after scan insertion and
+before the clock tree. A macro with its halo is 499.78 x 417.5 um
+(0.2087 mm2), so the fourteen take 2.92 mm2. With the synthesized cell area
+``A``, the core area is ``(A + 2.92 mm2) / 0.58``, and the die must stay under
+7 mm2. The outline follows from the first full synthesis and is given in the
+README's table of results.
+
+7.2 Macro placement
+-------------------
+
+The six previous-frame banks stand in a row along the north edge, mirrored
+(MX) so that their read ports face south, and the six next-frame banks in a
+row along the south edge in R0 with their read ports facing north. Their fill
+ports face the north and south channels, where the fetcher's write registers
+sit. The two vector banks stand at the west in the middle band, facing each
+other around the vector-link pins. The stager's staging lines sit along each
+bank row's read edge, and the lanes, medians and packer fill the middle band
+toward the east, where the stream pins are. Channels between macros are at
+least 40 um, and every macro keeps its orientation unrotated, because its
+supply ring is met4 running vertically and the met5 straps run horizontally.
+
+.. table:: Pin edges
+
+   ============================================ =======
+   Ports                                        Edge
+   ============================================ =======
+   m_axi_*                                      north
+   vec_*                                        west
+   m_axis_*                                     east
+   apb_*, irq, scan_*, clk, rst_n, pclk, presetn south
+   ============================================ =======
+
+7.3 Power grid
+--------------
+
+The grid uses met1 rails, met4 vertical straps and met5 horizontal straps.
+met5 carries nothing else, and signals route on met1 to met4. Macro rings are
+reached from met5. The supply pins are the met5 straps' ends at the west and
+east edges, where the chip grid joins, so the static drop is judged from
+those feeds: at most 3% of the rail, with 3.5 mW added for each macro.
+
+7.4 Clock tree
+--------------
+
+The SRAM clock pins are balanced with the staging flops that capture their
+read data. Clock gates sit ahead of the staging lines, the lane pipeline, the
+hold and the fill buffers.
+
+8. Verification
+===============
+
+The reference model ``model/mci_model.py`` implements sections 2 and 3 and
+writes the test cases in ``tests/cases/``. The self-checking testbench drives
+the ports, models the AXI memory (set latency, error responses, a failure on
+any read outside a frame buffer or across a 4 KB boundary), the motion
+estimator and the display sink, and compares every output beat with the
+model's expected stream. It prints ``FIGURE block_cycles N`` (mean cycles per
+block between the first beats of the first and last blocks of the sustained
+run, with no stalls at the ports) and ``FIGURE latency_cycles N`` (runs
+without contention), and checks LATENCY reads 29 for both bounds.

@@ -196,15 +196,15 @@ A block at ``(bx, by)`` with clamped offsets ``(dx, dy)`` for one frame reads
 two footprints of that frame.
 
 The shifted footprint is 9 lines of 6 words (12 pixels). Its first pixel
-column and line are
+column is
 
 ``fs = clamp((bx + dxi - 1) & ~1, 0, W - 12)``
 
-``fl = max(0, min(by + dyi, H - 9))``
-
-and it covers every column ``l0, l1, c0, c1`` and every line ``t0, t1`` of
-the block's 64 pixels. For a picture 8 lines high, line 8 of the footprint
-lies below the picture; it is read but never selected.
+and its line ``i`` (0 to 8) is picture line ``clamp(by + dyi + i, 0, H - 1)``,
+so output row ``r`` of the block takes its lines ``t0`` and ``t1`` from
+footprint lines ``r`` and ``r + 1``, and its columns ``l0, l1, c0, c1`` lie in
+``fs`` to ``fs + 11``. Near the top and bottom edges several footprint lines
+read the same picture line. No line outside the picture is ever read.
 
 The co-located footprint is 8 lines (``by`` to ``by+7``) of 4 words (pixels
 ``bx`` to ``bx+7``) and is always inside the picture.
@@ -302,8 +302,9 @@ stall.
 Read data leaves a macro after the falling edge and is written straight into
 the staging line of its bank and line, with no steering logic on that path.
 A read that has been issued always lands in staging. Staging holds one block.
-Output row ``r`` uses shifted lines ``t0 - fl`` and ``t1 - fl`` and
-co-located line ``r``, all present three cycles after its last read.
+Output row ``r`` uses shifted lines ``r`` and ``r + 1`` and co-located
+line ``r``, all present in staging by the cycle in which its first beat is
+row-selected.
 
 The pipeline behind the schedule advances on output credit, as one, through
 clock gates. With the stream ready, a block leaves every 18 cycles.
@@ -443,8 +444,8 @@ of section 4.4.
 The stager's lane outputs are:
 
 * ``prev_top_line``, ``prev_bottom_line``, ``next_top_line``,
-  ``next_bottom_line``: the 12-pixel shifted-footprint lines ``t0 - fl`` and
-  ``t1 - fl`` of each frame for the beat's row, pixel ``i`` (column ``fs + i``)
+  ``next_bottom_line``: the 12-pixel shifted-footprint lines ``r`` and
+  ``r + 1`` of each frame for the beat's row, pixel ``i`` (column ``fs + i``)
   in bits ``16i+15:16i``;
 * ``prev_colocated``, ``next_colocated``: the co-located pixel of each lane
   (lane ``j`` in bits ``16j+15:16j``);

@@ -276,10 +276,13 @@ A two-beat burst that would cross a 4 KB boundary is split into two one-beat
 bursts. The order of bursts within the claimed groups is free. At most 48
 bursts are outstanding. Bursts use one ID, so data returns in order.
 
-A group is released when the last block that can touch it has had its last
-read latched by the banks: the first group of a tile after that tile's
-fourth block (block 3), its second group after the tile's last block, and the
-third group of a row's last tile after that tile's last block too. The third
+A group is released in the cycle in which the last read of the last block
+that can touch it is requested, two cycles before the banks latch that read.
+A fill of the freed group needs at least an address beat, a data beat and
+three register stages before its first write reaches a bank, so the read
+always comes first. The first group of a tile is released by the tile's
+fourth block (block 3), its second group by the tile's last block, and the
+third group of a row's last tile by that tile's last block too. The third
 group of any other tile is the next tile's first. Six ring groups give one
 tile in use, the next tile filled and the one after that started, which
 hides a memory latency of 75 cycles at 18 cycles a block with 48 bursts in

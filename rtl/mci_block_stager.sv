@@ -604,8 +604,6 @@ module mci_block_stager
   logic [1:0]            request_release;
   logic [READ_SLOTS-1:0] capture_next;
   logic [READ_SLOTS-1:0] capture;
-  logic [1:0]            release_issued;
-  logic [1:0]            release_latched;
 
   mci_clock_gate u_request_gate (
     .clk         (clk),
@@ -638,16 +636,10 @@ module mci_block_stager
       read_issue      <= 1'b0;
       capture_next    <= '0;
       capture         <= '0;
-      release_issued  <= '0;
-      release_latched <= '0;
-      group_release   <= '0;
     end else begin
       read_issue      <= advance & slot_issue;
       capture_next    <= read_issue ? READ_SLOTS'(1) << request_slot : '0;
       capture         <= capture_next;
-      release_issued  <= read_issue ? request_release : 2'd0;
-      release_latched <= release_issued;
-      group_release   <= release_latched;
     end
   end
 
@@ -656,6 +648,13 @@ module mci_block_stager
   assign prev_rd_address  = request_address[0];
   assign next_rd_address  = request_address[1];
   assign block_read_start = capture[0];
+
+  // Release with the last request rather than two cycles later, when the
+  // banks latch it. A fill of the freed group needs at least an address
+  // beat, a data beat, the input and buffer registers and the bank's pin
+  // register, so its first write lands after this read. The earlier release
+  // gives row starts their margin at a memory latency of 75 cycles.
+  assign group_release = read_issue ? request_release : 2'd0;
 
   // ===========================================================================
   // Staging lines

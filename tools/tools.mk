@@ -1,0 +1,68 @@
+# -----------------------------------------------------------------------------
+# tools.mk    Tools of the flow and their command lines
+# -----------------------------------------------------------------------------
+
+SYNTH_TOOL    := gatesyn
+PNR_TOOL      := laypnr
+SIM_TOOL      := poppy
+EQUIV_TOOL    := eqcheck
+
+THREADS       ?= 8
+
+# Synthesis: tools/synth.tcl takes DESIGN_TOP, DESIGN_FILES, SYNTH_SDC,
+# KIT_DIR, SYNTH_DIR and THREADS from the environment
+RUN_SYNTH     = $(SYNTH_TOOL) tools/synth.tcl
+
+# Layout: one flow script a call, OpenROAD commands only
+RUN_PNR       = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
+# Simulation of a file list against a C model
+RUN_SIM       = $(SIM_TOOL) sim
+
+# Equivalence from a job file
+RUN_EQUIV     = $(EQUIV_TOOL) --config
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; \
+                $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
+
+# Slow-corner Liberty (cells first) and the technology and cell LEF
+KIT_LIBERTY    = $(shell cat $(KIT_DIR)/liberty_ss_100C_1v60.list)
+KIT_LEF        = $(wordlist 1,2,$(shell cat $(KIT_DIR)/lef.list))
+
+.PHONY: tool-versions synth-lane equiv-synth
+
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+# =============================================================================
+# One pixel lane on its own, for its cell count
+# =============================================================================
+
+LANE_DIR       = $(SYNTH_DIR)/lane
+
+synth-lane: $(KIT_DIR)/lef.list
+	mkdir -p $(LANE_DIR)
+	$(SYNTH_TOOL) --top mci_pixel_lane $(addprefix --lib ,$(KIT_LIBERTY)) $(addprefix --lef ,$(KIT_LEF)) \
+	    --period 9433 --registers keep --same-polarity --threads $(THREADS) \
+	    --dont-use 'sky130_fd_sc_hd__sdf*' --dont-use 'sky130_fd_sc_hd__sedf*' --dont-use 'sky130_fd_sc_hd__edf*' \
+	    --stat $(LANE_DIR)/cells.rpt -o $(LANE_DIR)/mci_pixel_lane.v $(DESIGN_FILES) > $(LANE_DIR)/synth.log 2>&1
+	@grep -h "FLOW-040" $(LANE_DIR)/synth.log
+
+# =============================================================================
+# Equivalence of build/synth with the RTL
+# =============================================================================
+
+# The checker refuses paths through links and inputs in its working folder,
+# so it runs in the real folder behind build/, with its inputs one level down.
+EQUIV_DIR      = $(realpath $(BUILD))/synth/equiv
+
+equiv-synth: $(NETLIST)
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_TOOL) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(KIT_LIBERTY)) \
+	    --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(DESIGN_FILES) \
+	    > $(EQUIV_DIR)/ref.log 2>&1
+	cp $(NETLIST) $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	tools/eqcheck_job.sh $(DESIGN_TOP) $(KIT_DIR)/liberty_ss_100C_1v60.list > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(RUN_EQUIV) job.yaml > equiv.log 2>&1; \
+	    status=$$?; tail -2 equiv.log; exit $$status

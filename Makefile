@@ -1,0 +1,144 @@
+# -----------------------------------------------------------------------------
+# Makefile    Interpolator from RTL to placed layout
+# -----------------------------------------------------------------------------
+
+SHELL          := /bin/bash
+.SHELLFLAGS    := -o pipefail -c
+
+BUILD          := build
+KIT_DIR        := $(BUILD)/kit
+SYNTH_DIR      := $(BUILD)/synth
+FLOW_DIR       := $(BUILD)/flow
+PYTHON         ?= python3
+
+FLOW_HOME      ?= /opt/orfs/flow
+PDK_ROOT       ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+DESIGN_TOP     := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["top"])')
+DESIGN_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC       := constraints/mci_func.sdc
+NETLIST        := $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+include tools/tools.mk
+
+.DEFAULT_GOAL  := all
+
+.PHONY: all kit synth floorplan pdn place picture check-floorplan check-withdrawn test-checks clean
+.DELETE_ON_ERROR:
+
+all: place picture check-floorplan
+
+# =============================================================================
+# Content stamps
+# =============================================================================
+
+# A stage's stamp holds the digests of its inputs and is rewritten only when
+# they change, so stages follow content and not dates.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+FORCE:
+
+# =============================================================================
+# Kit
+# =============================================================================
+
+SRAM_SOURCES   := $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/*.lef \
+                             $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/*.lib)
+
+kit: $(KIT_DIR)/lef.list
+
+$(KIT_DIR)/kit.inputs: FORCE
+	$(call stamp,flow/kit.py $(SRAM_SOURCES))
+
+$(KIT_DIR)/lef.list: $(KIT_DIR)/kit.inputs
+	$(PYTHON) flow/kit.py --out $(KIT_DIR)
+
+SRAM_SHAPES    := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+KIT_FILES      := $(addprefix $(KIT_DIR)/,lef.list gds.list liberty_ss_100C_1v60.list liberty_tt_025C_1v80.list \
+                    liberty_ff_n40C_1v95.list $(addsuffix .lef,$(SRAM_SHAPES)) \
+                    $(addsuffix _TT_1p8V_25C.lib,$(SRAM_SHAPES)))
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+synth: $(NETLIST)
+
+check-withdrawn: $(NETLIST)
+	$(PYTHON) flow/kit.py --check $(DESIGN_FILES) $(NETLIST)
+
+$(SYNTH_DIR)/synth.inputs: FORCE | $(KIT_DIR)/lef.list
+	$(call stamp,design.json $(DESIGN_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(KIT_FILES))
+
+$(NETLIST): $(SYNTH_DIR)/synth.inputs $(KIT_DIR)/lef.list
+	$(PYTHON) flow/kit.py --check $(DESIGN_FILES)
+	mkdir -p $(SYNTH_DIR)
+	DESIGN_TOP=$(DESIGN_TOP) DESIGN_FILES="$(DESIGN_FILES)" SYNTH_SDC=$(SDC_FUNC) \
+	KIT_DIR=$(KIT_DIR) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) \
+	    $(RUN_SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(PYTHON) flow/kit.py --check $@
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+
+# =============================================================================
+# Layout stages
+# =============================================================================
+
+FLOW_COMMON    := flow/load.tcl flow/settings.tcl $(SDC_FUNC) $(KIT_FILES)
+FLOW_ENV        = FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) NETLIST=$(NETLIST) SDC=$(SDC_FUNC) THREADS=$(THREADS)
+
+# stage NAME, SCRIPT, INPUT: runs the script on the input's checkpoint
+define stage
+$(FLOW_DIR)/$(1).inputs: FORCE | $(3)
+	$$(call stamp,$(3) flow/$(2).tcl $(FLOW_COMMON))
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs $(3)
+	@mkdir -p $(FLOW_DIR)/logs
+	@rm -f $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def
+	$(FLOW_ENV) $$(RUN_PNR) flow/$(2).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+endef
+
+$(eval $(call stage,1_floorplan,floorplan,$(NETLIST)))
+$(eval $(call stage,2_pdn,pdn,$(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call stage,3_scan_swap,scan_swap,$(FLOW_DIR)/2_pdn.odb))
+$(eval $(call stage,4_global_place,global_place,$(FLOW_DIR)/3_scan_swap.odb))
+$(eval $(call stage,5_scan_stitch,scan_stitch,$(FLOW_DIR)/4_global_place.odb))
+$(eval $(call stage,6_detail_place,detail_place,$(FLOW_DIR)/5_scan_stitch.odb))
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+pdn: $(FLOW_DIR)/2_pdn.odb
+place: $(FLOW_DIR)/6_detail_place.odb
+
+# =============================================================================
+# Picture and checks
+# =============================================================================
+
+PICTURE        := $(FLOW_DIR)/6_detail_place.png
+
+picture: $(PICTURE)
+
+$(PICTURE).inputs: FORCE | $(FLOW_DIR)/6_detail_place.odb
+	$(call stamp,$(FLOW_DIR)/6_detail_place.def flow/picture.tcl)
+
+$(PICTURE): $(PICTURE).inputs $(FLOW_DIR)/6_detail_place.odb
+	@rm -f $@
+	KIT_DIR=$(KIT_DIR) PICTURE_DEF=$(FLOW_DIR)/6_detail_place.def PICTURE_PNG=$(abspath $@) \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
+	    > $(FLOW_DIR)/logs/picture.log 2>&1
+	@test -s $@ || { echo "picture: no image written"; exit 1; }
+
+check-floorplan: $(FLOW_DIR)/6_detail_place.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/6_detail_place.def \
+	    --settings flow/settings.tcl --lef-list $(KIT_DIR)/lef.list
+
+# Each own check must fail on its bad input
+test-checks: $(FLOW_DIR)/6_detail_place.odb
+	tests/run_checks.sh
+
+clean:
+	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOW_DIR)

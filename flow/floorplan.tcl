@@ -1,0 +1,221 @@
+# -----------------------------------------------------------------------------
+# floorplan.tcl    Outline, macros, pins, blockages and taps
+# -----------------------------------------------------------------------------
+
+set previous ""
+source flow/load.tcl
+
+# =============================================================================
+# Outline from the synthesized area
+# =============================================================================
+
+set srams [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set inst
+}]
+set sram [[lindex $srams 0] getMaster]
+set macro_width  [microns [$sram getWidth]]
+set macro_height [microns [$sram getHeight]]
+
+# Flops count at the size of their scan twins, which replace them next
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set twin [scan_twin $master]
+    if {$twin ne ""} { set master $twin }
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+foreach lib [[ord::get_db] getLibs] {
+    if {[$lib findSite $PLACE_SITE] ne "NULL"} { set row_site [$lib findSite $PLACE_SITE] }
+}
+set site_width   [microns [$row_site getWidth]]
+set row_height   [microns [$row_site getHeight]]
+
+# Taps take one cell in every two tap distances of row, which the core
+# area must hold beside cells and macros
+set tap_master   [[ord::get_db] findMaster $TAP_CELL_NAME]
+set tap_share    [expr {[microns [$tap_master getWidth]] / (2.0 * $tap_distance)}]
+lassign $MACRO_PLACE_HALO halo_x halo_y
+set utilization  [expr {$CORE_UTILIZATION / 100.0}]
+set macro_area   [expr {[llength $srams] * ($macro_width + 2 * $halo_x) * ($macro_height + 2 * $halo_y)}]
+set core_area    [expr {($cell_area + $macro_area * (1 - $tap_share)) / ($utilization - $tap_share)}]
+set core_width   [expr {$site_width * round(sqrt($core_area * $CORE_ASPECT_RATIO) / $site_width)}]
+set core_height  [expr {$row_height * round($core_area / $core_width / $row_height)}]
+set die_width    [expr {$core_width + 2 * $CORE_MARGIN}]
+set die_height   [expr {$core_height + 2 * $CORE_MARGIN}]
+set tap_area     [expr {$tap_share * ($core_width * $core_height - $macro_area)}]
+set start_use    [expr {($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}]
+
+set summary [open $report_dir/floorplan.txt w]
+foreach {label value} [list \
+        cell_area_um2   $cell_area \
+        tap_area_um2    $tap_area \
+        macro_area_um2  $macro_area \
+        macros          [llength $srams] \
+        core_width_um   $core_width \
+        core_height_um  $core_height \
+        die_width_um    $die_width \
+        die_height_um   $die_height \
+        die_area_mm2    [expr {$die_width * $die_height / 1e6}] \
+        utilization     $start_use] {
+    puts $summary [format "%-16s %.4f" $label $value]
+}
+close $summary
+puts [exec cat $report_dir/floorplan.txt]
+
+initialize_floorplan -site $PLACE_SITE \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $CORE_MARGIN $CORE_MARGIN [expr {$CORE_MARGIN + $core_width}] [expr {$CORE_MARGIN + $core_height}]]
+source $PLATFORM_DIR/make_tracks.tcl
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
+    -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+set core [$block getCoreArea]
+set core_left   [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_right  [microns [$core xMax]]
+set core_top    [microns [$core yMax]]
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+# Top edges on the 6.9 um grid, rounded down or up
+proc grid_top {top direction} {
+    global macro_grid macro_grid_offset
+    set steps [expr {($top - $macro_grid_offset) / $macro_grid}]
+    set steps [expr {$direction eq "down" ? floor($steps) : ceil($steps)}]
+    expr {$steps * $macro_grid + $macro_grid_offset}
+}
+
+proc place_sram {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+# Banks of one window in the order of their names, bank 0 first
+proc banks {pattern} {
+    global srams
+    set named [lmap inst $srams {
+        if {![string match $pattern [$inst getName]]} continue
+        list [$inst getName] $inst
+    }]
+    lmap entry [lsort -dictionary -index 0 $named] { lindex $entry 1 }
+}
+set previous_banks [banks *u_prev_window*]
+set next_banks     [banks *u_next_window*]
+set vector_banks   [banks *u_conditioner*]
+if {[llength $previous_banks] != 6 || [llength $next_banks] != 6 || [llength $vector_banks] != 2} {
+    error "expected 6 + 6 + 2 SRAMs, found [llength $previous_banks] + [llength $next_banks] + [llength $vector_banks]"
+}
+
+# Bank rows, centred, with channels of 40 to 60 um
+set row_span [expr {$core_width - 2 * $edge_strip}]
+set channel  [expr {min($channel_most, ($row_span - 6 * $macro_width) / 5.0)}]
+if {$channel < $channel_least} {
+    error [format "core %.1f um wide leaves channels of %.1f um, under %.1f" $core_width $channel $channel_least]
+}
+set channel   [expr {floor($channel / $site_width) * $site_width}]
+set row_width [expr {6 * $macro_width + 5 * $channel}]
+set row_left  [expr {$site_width * round(($core_left + ($core_width - $row_width) / 2) / $site_width)}]
+
+# Previous-frame banks along the north edge, read ports facing south
+set north_top    [grid_top [expr {$core_top - $north_channel}] down]
+set north_bottom [expr {$north_top - $macro_height}]
+
+# Next-frame banks along the south edge, read ports facing north
+set south_top    [grid_top [expr {$core_bottom + $south_channel + $macro_height}] up]
+set south_bottom [expr {$south_top - $macro_height}]
+
+set bank_columns {}
+foreach previous_bank $previous_banks next_bank $next_banks {
+    set x [expr {$row_left + [llength $bank_columns] * ($macro_width + $channel)}]
+    place_sram $previous_bank $x $north_bottom MX
+    place_sram $next_bank     $x $south_bottom R0
+    lappend bank_columns $x
+}
+
+# Vector-row banks at the west, read ports facing each other around the
+# vector link pins
+set middle       [expr {($north_bottom + $south_top) / 2}]
+set lower_top    [grid_top [expr {$middle - $channel / 2}] down]
+set upper_top    [grid_top [expr {$middle + $channel / 2 + $macro_height}] up]
+set vector_left  [expr {$site_width * ceil(($core_left + $edge_strip) / $site_width)}]
+if {$upper_top > $north_bottom - $channel_least || $lower_top - $macro_height < $south_top + $channel_least} {
+    error [format "core %.1f um high leaves no room for the vector banks between the bank rows" $core_height]
+}
+place_sram [lindex $vector_banks 0] $vector_left [expr {$upper_top - $macro_height}] MX
+place_sram [lindex $vector_banks 1] $vector_left [expr {$lower_top - $macro_height}] R0
+
+foreach inst $srams {
+    odb::dbBox_create $inst [dbu $halo_x] [dbu $halo_y] [dbu $halo_x] [dbu $halo_y]
+}
+
+# =============================================================================
+# Rows and taps
+# =============================================================================
+
+# The end macros stand 30 um from the core edge to keep a routing strip,
+# where flush macros would leave no short rows. The strips hold 20 um of rows
+# outside the halo, which get taps, and cut_rows drops any piece under 15 um,
+# which would get none.
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $row_min_width
+tapcell -distance $tap_distance -tapcell_master $TAP_CELL_NAME
+
+# =============================================================================
+# Placement blockages
+# =============================================================================
+
+proc soft_blockage {left bottom right top} {
+    set blockage [odb::dbBlockage_create [ord::get_db_block] [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]]
+    $blockage setSoft
+}
+
+# Channels between banks, and a square at each mouth on the middle band, so
+# that the placer leaves them to the router
+set mouth $channel
+foreach x [lrange $bank_columns 0 end-1] {
+    set left  [expr {$x + $macro_width}]
+    set right [expr {$left + $channel}]
+    soft_blockage $left $north_bottom $right $north_top
+    soft_blockage $left [expr {$north_bottom - $mouth}] $right $north_bottom
+    soft_blockage $left $south_bottom $right $south_top
+    soft_blockage $left $south_top $right [expr {$south_top + $mouth}]
+}
+
+# Routing strips between the end banks and the core edge
+set row_right [expr {$row_left + $row_width}]
+foreach {bottom top} [list $north_bottom $north_top $south_bottom $south_top] {
+    soft_blockage $core_left $bottom $row_left $top
+    soft_blockage $row_right $bottom $core_right $top
+}
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+proc port_names {pattern} {
+    lmap bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {![string match $pattern $name] || [$bterm getSigType] in {POWER GROUND}} continue
+        set name
+    }
+}
+proc span {low high} { format "%.2f-%.2f" $low $high }
+
+set vector_middle [expr {($lower_top + $upper_top - $macro_height) / 2}]
+set stream_middle [expr {($north_bottom + $south_top) / 2}]
+
+set_io_pin_constraint -region top:[span $row_left $row_right] -pin_names [port_names m_axi_*]
+set_io_pin_constraint -region left:[span [expr {$vector_middle - 150}] [expr {$vector_middle + 150}]] \
+    -pin_names [port_names vec_*]
+set_io_pin_constraint -region right:[span [expr {$stream_middle - 300}] [expr {$stream_middle + 300}]] \
+    -pin_names [port_names m_axis_*]
+set south_ports [concat [port_names apb_*] [port_names irq] [port_names scan_*] \
+                        [port_names clk] [port_names rst_n] [port_names pclk] [port_names presetn]]
+set_io_pin_constraint -region bottom:[span $row_left $row_right] -pin_names $south_ports
+
+place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -corner_avoidance 20 -min_distance 2
+
+save_stage 1_floorplan

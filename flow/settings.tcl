@@ -1,0 +1,80 @@
+# -----------------------------------------------------------------------------
+# settings.tcl    Layout settings of the interpolator, by stage
+# -----------------------------------------------------------------------------
+
+# Names in capitals are the OpenROAD flow's own variables
+
+set DESIGN_NAME          mci
+set PLATFORM_DIR         $::env(FLOW_HOME)/platforms/sky130hd
+set threads              $::env(THREADS)
+
+# =============================================================================
+# Corners
+# =============================================================================
+
+set corners              {ss ff}
+set corner_files         {ss ss_100C_1v60  ff ff_n40C_1v95}
+set setup_corner         ss
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+set PLACE_SITE           unithd
+set TAP_CELL_NAME        sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance         14
+set sram_master          sky130_sram_1kbyte_1rw1r_32x256_8
+
+set CORE_UTILIZATION     58
+set CORE_ASPECT_RATIO    1.6
+set CORE_MARGIN          10.0
+set MACRO_PLACE_HALO     {10.0 10.0}
+
+# Channels between macros, and strips between the end macros and the core edge
+set channel_least        40.0
+set channel_most         60.0
+set edge_strip           30.0
+
+# Rows between a halo and the core edge get taps only from 14 um on
+set row_min_width        15.0
+
+# Port register channels along the north and south edges
+set north_channel        70.0
+set south_channel        70.0
+
+# Macro top edges 0.8 um above a multiple of 6.9 um
+set macro_grid           6.9
+set macro_grid_offset    0.8
+
+set IO_PLACER_H          met3
+set IO_PLACER_V          met2
+
+# =============================================================================
+# Power grid
+# =============================================================================
+
+set rail_width           0.48
+set strap_width          1.6
+set met4_pitch           27.14
+set met4_offset          13.57
+set met5_pitch           27.2
+set met5_offset          13.6
+set supply_pin_length    4.0
+
+# =============================================================================
+# Placement and routing layers
+# =============================================================================
+
+set PLACE_DENSITY        0.50
+set MIN_ROUTING_LAYER    met1
+set MAX_ROUTING_LAYER    met4
+set MIN_CLK_ROUTING_LAYER met3
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+set scan_chains          16
+set scan_pclk_chain      15
+set scan_enable_fanout   24
+set scan_enable_buffer   sky130_fd_sc_hd__buf_8

@@ -17,17 +17,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 9.433, "target_ns": 9.433},
-    {"port": "pclk", "period_ns": 25.0, "target_ns": 25.0}
+    {
+      "port": "clk",
+      "period_ns": 9.433,
+      "target_ns": 9.433
+    },
+    {
+      "port": "pclk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
-  "bench": null,
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mci_tb",
+    "files": [
+      "tb/mci_tb_memory.sv",
+      "tb/mci_tb_estimator.sv",
+      "tb/mci_tb_display.sv",
+      "tb/mci_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=still",
+      "+test=vectors",
+      "+test=pans",
+      "+test=shapes",
+      "+test=stalls",
+      "+test=axi_errors",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=registers"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/mci_model.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "Makefile", "sdc": ["constraints/mci_func.sdc"]},
-  "goal": {"figure": "bench_block_cycles", "claimed": 18.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/mci_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_block_cycles",
+    "claimed": 18.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,65 @@
+# ------------------------------------------------------------------------------
+# mci.toml    Sign-off configuration of the interpolator
+# ------------------------------------------------------------------------------
+
+include = "signoff/mci.limits.toml"
+design  = "design.json"
+
+# ------------------------------------------------------------------------------
+# Built views
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/synth/mci.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mci_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mci_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The kit's own model prints every access, which floods the bench log
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef   = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+# The SRAM Liberty limits address and mask slew to 0.04 ns, which no cell
+# meets; the SDC's design limit holds these pins
+[[timing.macro_pin]]
+name   = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the SRAM view's 0.04 ns slew limit lies beyond every cell of the kit"
+
+# ------------------------------------------------------------------------------
+# Scan and constant outputs
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout swaps every flop for its scan twin and stitches the chains by place"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_arlen[1]", "m_axi_arlen[2]", "m_axi_arlen[3]", "m_axi_arlen[4]",
+          "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]",
+          "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]"]
+reason = "bursts are one or two beats and addresses are 32-byte aligned"
+
+[[allow]]
+what   = "unread_input"
+names  = ["m_axi_rlast"]
+reason = "the burst queue knows each burst's length, so beats are counted and the last-beat flag is not needed"

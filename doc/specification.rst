@@ -381,6 +381,9 @@ BUSY reads 0 and START is refused with ``apb_pslverr`` for as long as it
 lasts. The abandoned frame sets no DONE. After the reset the core acts on a
 start request only once it has seen the request low, and waits for START.
 
+Each reset must be held for at least 100 ns (four ``pclk`` cycles), so that
+the other domain is sure to see it through its synchronizer.
+
 ``presetn`` alone resets the APB registers but not the configuration
 registers, which have no reset, and it does not stop a running frame. The
 core finishes the frame, and DONE is set at its end as usual. ``apb_pready``

@@ -66,3 +66,23 @@ equiv-synth: $(NETLIST)
 	tools/eqcheck_job.sh $(DESIGN_TOP) $(KIT_DIR)/liberty_ss_100C_1v60.list > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(RUN_EQUIV) job.yaml > equiv.log 2>&1; \
 	    status=$$?; tail -2 equiv.log; exit $$status
+
+# =============================================================================
+# Four-state check of the control outputs after each reset
+# =============================================================================
+
+# XCHECK_FILES may name another RTL list, as the checks' bad input does
+XCHECK_DIR     = $(BUILD)/xcheck
+XCHECK_FILES  ?= $(DESIGN_FILES)
+XCHECK_MODELS  = tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+                 $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+                 $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+
+.PHONY: xcheck
+
+xcheck:
+	mkdir -p $(XCHECK_DIR)
+	$(RUN_SIM) --top mci_xcheck_tb --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --threads 2 \
+	    $(XCHECK_MODELS) $(XCHECK_FILES) tests/xcheck/mci_xcheck_tb.sv > $(XCHECK_DIR)/xcheck.log 2>&1; \
+	    status=$$?; grep -m 3 "XCHECK" $(XCHECK_DIR)/xcheck.log; \
+	    grep -q "^XCHECK PASS" $(XCHECK_DIR)/xcheck.log && [ $$status -eq 0 ]

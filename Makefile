@@ -132,6 +132,10 @@ $(PICTURE): $(PICTURE).inputs $(FLOW_DIR)/6_detail_place.odb
 	    > $(FLOW_DIR)/logs/picture.log 2>&1
 	@test -s $@ || { echo "picture: no image written"; exit 1; }
 
+# The README's picture, scaled down by ImageMagick (Debian package imagemagick)
+runs/placed.png: $(PICTURE)
+	convert $< -resize 900x -colors 64 $@
+
 check-floorplan: $(FLOW_DIR)/6_detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/6_detail_place.def \
 	    --settings flow/settings.tcl --lef-list $(KIT_DIR)/lef.list

@@ -80,5 +80,18 @@ expect "signals on met5" 1 "FAIL routing layers" check "$placed" "$work/met5.tcl
 # A missing DEF is a failure, never a pass
 expect "missing DEF" 1 "FAIL cannot run" check "$work/none.def" "$settings"
 
+# =============================================================================
+# Four-state reset check
+# =============================================================================
+
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+expect "control outputs known after reset" 0 "XCHECK PASS" make --no-print-directory xcheck
+
+# The stream's valid flop without its reset value
+sed 's/      m_axis_tvalid <= 1.b0;/      m_axis_tvalid <= m_axis_tvalid;/' rtl/mci_output_packer.sv > "$work/mci_output_packer.sv"
+expect "stream valid without reset" 2 "XCHECK FAIL" \
+    make --no-print-directory xcheck XCHECK_DIR="$work/xcheck" \
+        XCHECK_FILES="${rtl/rtl\/mci_output_packer.sv/$work/mci_output_packer.sv}"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

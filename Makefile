@@ -146,3 +146,30 @@ test-checks: $(FLOW_DIR)/6_detail_place.odb
 
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOW_DIR)
+
+# =============================================================================
+# Verification and sign-off
+# =============================================================================
+
+SIGNOFF        := signoff
+SIGNOFF_OUT    := $(BUILD)/signoff-make
+
+.PHONY: model-test bench signoff-function signoff-early ci
+
+# Reference model, offset table, footprints and the committed cases
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# The bench on its own, without the sign-off command
+bench:
+	tb/run_bench.sh
+
+signoff-function:
+	$(SIGNOFF) run signoff/mci.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+signoff-early: $(FLOW_DIR)/6_detail_place.odb
+	$(SIGNOFF) run signoff/mci.toml --early $(FLOW_DIR)/6_detail_place.def --out $(SIGNOFF_OUT)/early
+
+# Continuous integration: function, the flow at full size through detailed
+# placement, its checks, equivalence and the early sign-off on the placed design
+ci: model-test signoff-function place check-floorplan test-checks equiv-synth signoff-early

@@ -76,8 +76,8 @@ A record is taken in a cycle with ``vec_valid`` and ``vec_ready`` high.
 START has reached the core. From then on records are taken and dropped until
 one arrives with ``vec_sof`` high. That record is block (0, 0), and it and the
 following ``8 * TILES * ROWS - 1`` records make the frame. ``vec_sof`` is not
-looked at within a frame. ``vec_ready`` may also fall within a frame when the
-conditioner's output is full.
+looked at within a frame. The link takes at most one record every two cycles, and ``vec_ready`` also
+falls within a frame when the conditioner's output is full.
 
 4. Output stream
 ================
@@ -116,7 +116,10 @@ refused with ``apb_pslverr`` and has no effect, and its read data is 0.
    0x038   LATENCY        R      bits 7:0 least, bits 15:8 greatest block latency of the last completed frame
    ======= ============== ====== ==========================================================
 
-Unused bits read 0. The counters saturate at their largest value. LATENCY
+Unused bits read 0, and unused bits written to CONTROL, STATUS and
+IRQ_ENABLE are ignored. AXI_ERRORS saturates at 65,535. CLASS3_COUNT needs
+no limit, since a frame has at most 32,400 records, and records dropped
+before ``vec_sof`` are not counted. LATENCY
 counts cycles as section 4.4 of the specification defines them and saturates
 at 255. Before the first completed frame the three counters read 0.
 

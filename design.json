@@ -60,10 +60,12 @@
       "+test=pans",
       "+test=shapes",
       "+test=stalls",
+      "+test=stalls +seed=2",
       "+test=axi_errors",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=registers +pclk_ns=5"
     ]
   },
   "spec": "doc/specification.rst",

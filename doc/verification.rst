@@ -1,0 +1,88 @@
+.. ----------------------------------------------------------------------------
+.. verification.rst    Testbench, cases, figures and known gaps
+.. ----------------------------------------------------------------------------
+
+=============================================
+MCI Interpolator: Verification
+=============================================
+
+1. Testbench
+============
+
+The testbench ``mci_tb`` drives every port of ``mci`` and checks what comes
+back against the specification and the reference model. It holds an AXI4
+memory with a set latency, stalls, error responses and a failure on any
+burst outside a frame buffer, across 4 KB, unaligned, longer than two beats
+or beyond 48 outstanding; a motion estimator that may run ahead of START and
+send stray records; a display sink with three ready patterns; and an APB
+master. Every beat is compared with the case's expected stream, and every
+beat address of both frames must be fetched exactly once per tile row that
+covers its line.
+
+The reference model ``model/mci_model.py`` writes the cases in
+``tests/cases/`` (``make`` does not rerun it; ``tests/test_model.py`` fails
+when the committed cases differ from a fresh run). The pans are also
+computed by shifting the picture, without the model, and the generator stops
+if the two disagree.
+
+2. Runs
+=======
+
+The sign-off command and ``make bench`` run the twelve runs below. In
+Verilator they take 8 s together after a build of about 50 s
+(``make bench``).
+
+.. table:: Bench runs
+
+   ============================ ===============================================================
+   Run                          Content
+   ============================ ===============================================================
+   test=workload                1920 x 24 at memory latency 0, 16, 40, 64 and 75; block rate
+   test=still                   still pictures at every phase 0 to 8; output equals input
+   test=vectors                 vector corners, all classes, random thresholds, every phase
+   test=pans                    whole-pixel pans right and down, eighth-pixel pans
+   test=shapes                  64 x 8, 64 x 32, 256 x 8, and 1920 x 16 at pitch 3840
+   test=stalls                  tready dropped at each of 18 schedule slots, random stalls
+   test=stalls +seed=2          the same with other random stalls
+   test=axi_errors              error responses on chosen beats, AXI_ERRORS, output unchanged
+   test=core_reset              rst_n alone after records 2, 482 and 719, then a whole frame
+   test=apb_reset               presetn alone in mid-frame, first access after it, START rules
+   test=registers               map, field rules, refusals, irq, records before START
+   test=registers +pclk_ns=5    the same with the APB clock faster than the core clock
+   ============================ ===============================================================
+
+3. Figures
+==========
+
+The bench prints ``FIGURE block_cycles`` (workload run) and
+``FIGURE latency_cycles`` (runs without contention) for the sign-off goals,
+and one line a frame with the memory latency, block rate and LATENCY bounds.
+On the RTL every frame without contention reads LATENCY 29 to 29, and the
+workload reads 18.00 cycles a block at each memory latency.
+
+4. Known gaps
+=============
+
+The following weaknesses are known and not closed by a test.
+
+* The bench cannot see a block's first window read at the ports, so the
+  29-cycle latency is read from the block's own LATENCY register. The bench
+  checks the 18-cycle block spacing and every beat at the ports, but a fault
+  that moved the monitor's start and the pipeline together would pass.
+* One mutant survives in the fetcher's pairing of the two windows' group
+  ends (``window_pending``). It changes behaviour only when the previous-frame
+  window finishes a group two or more cycles before the next-frame window.
+  The fetcher issues each line's next-frame burst after its previous-frame
+  burst and data return in order on one ID, so no legal memory reaches that
+  case.
+* The sign-off command compiles any bench process longer than 200,000
+  characters of C++ on its own, and its copy of the file then holds member
+  functions that no longer compile. The bench therefore lets Verilator inline
+  its small ``fail`` functions and keeps every process under that length.
+* Metastability is not modelled. Crossings are tested with the APB clock at
+  25 ns and 5 ns and a phase offset, not with random resolution.
+* The block rate is stated up to a memory latency of 75 cycles, where a row's
+  first tile has a margin of a few cycles. Longer latencies are not run.
+* A core reset shorter than the stated 100 ns is not tested.
+* The bench has not yet run on a netlist, and no scan shift simulation
+  exists yet.

@@ -490,8 +490,12 @@ macros and their 10 um halos fill 58% of the core after scan insertion and
 before the clock tree. A macro with its halo is 499.78 x 417.5 um
 (0.2087 mm2), so the fourteen take 2.92 mm2. With the synthesized cell area
 ``A``, the core area is ``(A + 2.92 mm2) / 0.58``, and the die must stay under
-7 mm2. The outline follows from the first full synthesis and is given in the
-README's table of results.
+7 mm2. The well taps take a small share of the rows as well, which the flow
+adds to the occupied area. The first full synthesis gave 0.678 mm2 of cells
+at scan-flop size, so the core is 3174.9 x 1985.6 um (ratio 1.60) and the
+die, with a 10 um margin, 3194.9 x 2005.6 um (6.41 mm2). Six banks in a row
+take 2878.7 um of that width, which leaves five channels of 46.9 um and end
+strips of 30.4 um, above the 40 um and 20 um that routing needs.
 
 7.2 Macro placement
 -------------------

@@ -19,9 +19,10 @@ next.
 ## Targets and results
 
 The table gives each target of the specification with the figure measured
-so far and the run that made it (records under `runs/`). RTL figures come
-from the bench on the RTL, layout figures from the flow at commit `9418a96`
-(the RTL and flow of this release; `make place` repeats them exactly).
+so far and the run that made it (records under `runs/`, table in
+`runs/runs.rst`). RTL figures come from the bench on the RTL of this
+release, layout figures from the flow at commit `9418a96`, whose RTL, constraints
+and flow this release keeps unchanged; `make place` repeats them exactly.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -37,7 +38,11 @@ from the bench on the RTL, layout figures from the flow at commit `9418a96`
 | Scan | full scan, 25 MHz shift | 16 chains (15 on clk, 1 on pclk) | P1 |
 | Signal layers | met1 to met4 | not routed yet | |
 | Static IR drop | within 3% per rail, 3.5 mW per macro | not run (needs the routed design) | |
-| Sign-off | SIGNOFF PASS | function checks and early checks pass; whole run not done | CI |
+| Bench | every run passes on the RTL | 12 of 12 runs pass | `signoff --only bench` |
+| Coverage | 90% of lines and branches | passes | `signoff --only coverage` |
+| Mutants | 26 of 30 and 14 of 20 caught | passes, 1 survivor of 50 (listed in `doc/verification.rst`) | `signoff --only mutants` |
+| Equivalence | synthesized netlist equals the RTL | proved | `make equiv-synth` |
+| Sign-off | SIGNOFF PASS | function and early checks pass; the whole run waits for the routed layout | CI |
 
 ## Use
 

@@ -92,10 +92,11 @@ FLOW_COMMON    := flow/load.tcl flow/settings.tcl $(SDC_FUNC) $(KIT_FILES) $(FLO
 FLOW_ENV        = FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) NETLIST=$(NETLIST) SDC=$(SDC_FUNC) THREADS=$(THREADS) \
                   FLOW_HOOKS=$(FLOW_HOOKS)
 
-# stage NAME, SCRIPT, INPUT: runs the script on the input's checkpoint
+# stage NAME, SCRIPT, INPUT, MORE: runs the script on the input's checkpoint,
+# with MORE files that the script reads
 define stage
 $(FLOW_DIR)/$(1).inputs: FORCE | $(3)
-	$$(call stamp,$(3) flow/$(2).tcl $(FLOW_COMMON),$$(RUN_PNR))
+	$$(call stamp,$(3) flow/$(2).tcl $(FLOW_COMMON) $(4),$$(RUN_PNR))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs | $(3)
 	@mkdir -p $(FLOW_DIR)/logs
@@ -104,7 +105,7 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs | $(3)
 	    || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 endef
 
-$(eval $(call stage,1_floorplan,floorplan,$(NETLIST)))
+$(eval $(call stage,1_floorplan,floorplan,$(NETLIST),scripts/start_utilization.py))
 $(eval $(call stage,2_pdn,pdn,$(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call stage,3_scan_swap,scan_swap,$(FLOW_DIR)/2_pdn.odb))
 $(eval $(call stage,4_global_place,global_place,$(FLOW_DIR)/3_scan_swap.odb))

@@ -6,7 +6,7 @@ set previous ""
 source flow/load.tcl
 
 # =============================================================================
-# Outline from the synthesized area
+# Frozen outline and start utilization
 # =============================================================================
 
 set srams [lmap inst [$block getInsts] {
@@ -30,43 +30,43 @@ foreach lib [[ord::get_db] getLibs] {
     if {[$lib findSite $PLACE_SITE] ne "NULL"} { set row_site [$lib findSite $PLACE_SITE] }
 }
 set site_width   [microns [$row_site getWidth]]
-set row_height   [microns [$row_site getHeight]]
 
-# Taps take one cell in every two tap distances of row, which the core
-# area must hold beside cells and macros
-set tap_master   [[ord::get_db] findMaster $TAP_CELL_NAME]
-set tap_share    [expr {[microns [$tap_master getWidth]] / (2.0 * $tap_distance)}]
+lassign $CORE_AREA core_x0 core_y0 core_x1 core_y1
+set core_width   [expr {$core_x1 - $core_x0}]
+set core_height  [expr {$core_y1 - $core_y0}]
 lassign $MACRO_PLACE_HALO halo_x halo_y
-set utilization  [expr {$CORE_UTILIZATION / 100.0}]
-set macro_area   [expr {[llength $srams] * ($macro_width + 2 * $halo_x) * ($macro_height + 2 * $halo_y)}]
-set core_area    [expr {($cell_area + $macro_area * (1 - $tap_share)) / ($utilization - $tap_share)}]
-set core_width   [expr {$site_width * round(sqrt($core_area * $CORE_ASPECT_RATIO) / $site_width)}]
-set core_height  [expr {$row_height * round($core_area / $core_width / $row_height)}]
-set die_width    [expr {$core_width + 2 * $CORE_MARGIN}]
-set die_height   [expr {$core_height + 2 * $CORE_MARGIN}]
-set tap_area     [expr {$tap_share * ($core_width * $core_height - $macro_area)}]
-set start_use    [expr {($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}]
+set tap_master   [[ord::get_db] findMaster $TAP_CELL_NAME]
 
-set summary [open $report_dir/floorplan.txt w]
+set figures [open $report_dir/floorplan_area.txt w]
 foreach {label value} [list \
         cell_area_um2   $cell_area \
-        tap_area_um2    $tap_area \
-        macro_area_um2  $macro_area \
         macros          [llength $srams] \
+        macro_width_um  $macro_width \
+        macro_height_um $macro_height \
+        halo_x_um       $halo_x \
+        halo_y_um       $halo_y \
+        tap_width_um    [microns [$tap_master getWidth]] \
+        tap_distance_um $tap_distance \
         core_width_um   $core_width \
-        core_height_um  $core_height \
-        die_width_um    $die_width \
-        die_height_um   $die_height \
-        die_area_mm2    [expr {$die_width * $die_height / 1e6}] \
-        utilization     $start_use] {
-    puts $summary [format "%-16s %.4f" $label $value]
+        core_height_um  $core_height] {
+    puts $figures [format "%-16s %.4f" $label $value]
 }
-close $summary
-puts [exec cat $report_dir/floorplan.txt]
+close $figures
 
-initialize_floorplan -site $PLACE_SITE \
-    -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $CORE_MARGIN $CORE_MARGIN [expr {$CORE_MARGIN + $core_width}] [expr {$CORE_MARGIN + $core_height}]]
+# The outline is fixed, so a netlist that has grown or shrunk by more than
+# the allowed drift stops the floorplan here
+set failed [catch {
+    exec python3 scripts/start_utilization.py $report_dir/floorplan_area.txt \
+        --target $CORE_UTILIZATION --tolerance $utilization_drift 2>@1
+} summary]
+regsub {\nchild process exited abnormally$} $summary {} summary
+set channel [open $report_dir/floorplan.txt w]
+puts $channel $summary
+close $channel
+puts $summary
+if {$failed} { error "start utilization not within $utilization_drift point of $CORE_UTILIZATION%" }
+
+initialize_floorplan -site $PLACE_SITE -die_area $DIE_AREA -core_area $CORE_AREA
 source $PLATFORM_DIR/make_tracks.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
     -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER

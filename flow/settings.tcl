@@ -29,10 +29,16 @@ set TAP_CELL_NAME        sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance         14
 set sram_master          sky130_sram_1kbyte_1rw1r_32x256_8
 
-set CORE_UTILIZATION     58
+# Outline frozen with the RTL, in um, with a 10 um margin around the core
+set DIE_AREA             {0 0 3194.92 2005.60}
+set CORE_AREA            {10 10 3184.92 1995.60}
 set CORE_ASPECT_RATIO    1.6
-set CORE_MARGIN          10.0
 set MACRO_PLACE_HALO     {10.0 10.0}
+
+# Start utilization of cells, taps and macros with halos, in percent, and the
+# drift in points that the floorplan accepts from the netlist
+set CORE_UTILIZATION     58
+set utilization_drift    1.0
 
 # Channels between macros, and strips between the end macros and the core edge
 set channel_least        40.0

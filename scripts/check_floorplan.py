@@ -247,6 +247,18 @@ def check_outline(report, design, settings, lefs):
     core[3] = max(row[2] for row in rows) + row_height
     width = (core[2] - core[0]) / units
     height = (core[3] - core[1]) / units
+
+    frozen_die = [round(float(value) * units) for value in settings["DIE_AREA"].split()]
+    frozen_core = [round(float(value) * units) for value in settings["CORE_AREA"].split()]
+    if len(frozen_die) != 4 or len(frozen_core) != 4:
+        raise CannotRun("DIE_AREA and CORE_AREA need four figures each")
+    inside = (core[0] >= frozen_core[0] and core[1] >= frozen_core[1]
+              and core[2] <= frozen_core[2] and core[3] <= frozen_core[3])
+    report.check("frozen outline", die == frozen_die and inside,
+                 f"die {(die[2] - die[0]) / units:.2f} x {(die[3] - die[1]) / units:.2f} um "
+                 f"({'equal to' if die == frozen_die else 'not'} DIE_AREA), rows "
+                 f"{'inside' if inside else 'outside'} CORE_AREA")
+
     aspect = float(settings["CORE_ASPECT_RATIO"])
     report.check("aspect", abs(width / height - aspect) <= ASPECT_TOLERANCE,
                  f"core {width:.1f} x {height:.1f} um, ratio {width / height:.3f}, target {aspect}")
@@ -471,8 +483,9 @@ def main():
     report = Report()
     try:
         settings = read_settings(args.settings)
-        for key in ("CORE_UTILIZATION", "CORE_ASPECT_RATIO", "MACRO_PLACE_HALO", "sram_master", "channel_least",
-                    "macro_grid", "macro_grid_offset", "MAX_ROUTING_LAYER", "scan_chains", "scan_pclk_chain"):
+        for key in ("DIE_AREA", "CORE_AREA", "CORE_UTILIZATION", "CORE_ASPECT_RATIO", "MACRO_PLACE_HALO",
+                    "sram_master", "channel_least", "macro_grid", "macro_grid_offset", "MAX_ROUTING_LAYER",
+                    "scan_chains", "scan_pclk_chain"):
             if key not in settings:
                 raise CannotRun(f"{args.settings} does not set {key}")
         lefs = read_lefs(args.lef_list)

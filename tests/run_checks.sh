@@ -77,8 +77,34 @@ expect "utilization target moved" 1 "FAIL utilization" check "$placed" "$work/de
 sed 's/^set MAX_ROUTING_LAYER .*/set MAX_ROUTING_LAYER    met5/' "$settings" > "$work/met5.tcl"
 expect "signals on met5" 1 "FAIL routing layers" check "$placed" "$work/met5.tcl"
 
+# A die off the frozen outline
+sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 3200000 2005600 ) ;/' "$placed" > "$work/wide.def"
+expect "die off the frozen outline" 1 "FAIL frozen outline" check "$work/wide.def" "$settings"
+
 # A missing DEF is a failure, never a pass
 expect "missing DEF" 1 "FAIL cannot run" check "$work/none.def" "$settings"
+
+# =============================================================================
+# Start utilization of the frozen core
+# =============================================================================
+
+areas=tests/cases/floorplan_areas
+target=$(awk '$2 == "CORE_UTILIZATION" { print $3 }' "$settings")
+drift=$(awk '$2 == "utilization_drift" { print $3 }' "$settings")
+utilization() { python3 scripts/start_utilization.py "$1" --target "$target" --tolerance "$drift"; }
+
+expect "frozen netlist" 0 "PASS start utilization 57.97%" utilization $areas/frozen.txt
+expect "floorplan of the build" 0 "PASS start utilization" utilization build/flow/reports/floorplan_area.txt
+
+# Cells grown by an eighth, and shrunk by a tenth
+expect "netlist grown" 1 "FAIL start utilization 59.28%" utilization $areas/grown.txt
+sed 's/^cell_area_um2 .*/cell_area_um2    610000.0000/' $areas/frozen.txt > "$work/shrunk.txt"
+expect "netlist shrunk" 1 "FAIL start utilization 56.90%" utilization "$work/shrunk.txt"
+
+grep -v '^tap_width_um' $areas/frozen.txt > "$work/no_tap.txt"
+expect "tap width missing" 1 "FAIL cannot run: .* no tap_width_um" utilization "$work/no_tap.txt"
+sed 's/^macros .*/macros           fourteen/' $areas/frozen.txt > "$work/text.txt"
+expect "macro count not a number" 1 "FAIL cannot run" utilization "$work/text.txt"
 
 # =============================================================================
 # Four-state reset check

@@ -261,11 +261,17 @@ netlist-bench: $(FLOW_DIR)/final.odb
 signoff-function:
 	$(SIGNOFF) run signoff/mci.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
+# Constraints and taps of the placed design in both modes. PARTIAL is the best
+# verdict of an early run, and check_early.py fails any other.
+EARLY_MODES    := func shift
+
 signoff-early: $(FLOW_DIR)/6_detail_place.odb
 	$(SIGNOFF) run signoff/mci.toml --early $(FLOW_DIR)/6_detail_place.def --out $(SIGNOFF_OUT)/early
+	$(PYTHON) scripts/check_early.py $(SIGNOFF_OUT)/early/report.json --modes $(EARLY_MODES)
 
 # Continuous integration: function checks, the flow at full size through
-# routing and GDS, the gate on the final layout, the own checks, the bench on
-# the final netlist, and the final netlist against the RTL
-ci: model-test signoff-function gds check-floorplan gate scan-shift clock-sinks ir-report \
+# routing and GDS, the early sign-off on the placed design, the gate on the
+# final layout, the own checks, the bench on the final netlist, and the final
+# netlist against the RTL
+ci: model-test signoff-function gds check-floorplan signoff-early gate scan-shift clock-sinks ir-report \
     netlist-bench test-checks equiv-final

@@ -107,6 +107,27 @@ sed 's/^macros .*/macros           fourteen/' $areas/frozen.txt > "$work/text.tx
 expect "macro count not a number" 1 "FAIL cannot run" utilization "$work/text.txt"
 
 # =============================================================================
+# Early sign-off verdict
+# =============================================================================
+
+report=tests/cases/early_report/report.json
+early() { python3 scripts/check_early.py "$1" --modes func shift; }
+
+expect "early run in both modes" 0 "check_early: PASS" early $report
+
+sed 's/"verdict": "PARTIAL"/"verdict": "FAIL"/' $report > "$work/early_fail.json"
+expect "early verdict FAIL" 1 "FAIL verdict FAIL" early "$work/early_fail.json"
+
+# The shift mode left out, its items named as func
+sed 's#/shift"#/func"#' $report > "$work/early_func.json"
+expect "shift mode not judged" 1 "FAIL check sdc judged no item in mode shift" early "$work/early_func.json"
+
+sed '0,/"status": "pass"/s//"status": "fail"/' $report > "$work/early_check.json"
+expect "failed check in a PARTIAL report" 1 "FAIL check lock: fail" early "$work/early_check.json"
+
+expect "missing early report" 1 "FAIL cannot run" early "$work/none.json"
+
+# =============================================================================
 # Four-state reset check
 # =============================================================================
 

@@ -53,13 +53,22 @@ layout that `make gds` builds at commit `227b27f`; its report excerpt is
 
 The test command is `make ci`. It runs the model tests, the sign-off
 command's function checks (lock, design, bench, coverage, mutants), the flow
-at full size through detailed routing and GDS, the floorplan check, the gate
-on the final layout against `signoff/pending` (an unconstrained endpoint, a
-constraint that matches nothing, an illegal macro, an unconnected supply, an
-unrouted net, or a router violation or negative slack that the open items do
-not list fails it), the scan shift, clock skew and IR checks, the bench on
-the final netlist, the own checks on broken inputs, and the proof of the
-final netlist against the RTL. On this machine it takes about 23 minutes from a clean clone.
+at full size through detailed routing and GDS, the floorplan check, the
+early sign-off on the placed design, the gate on the final layout against
+`signoff/pending` (an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro, an unconnected supply, an unrouted net, or a
+router violation or negative slack that the open items do not list fails
+it), the scan shift, clock skew and IR checks, the bench on the final
+netlist, the own checks on broken inputs, and the proof of the final netlist
+against the RTL. A clock skew miss that `signoff/pending` lists is reported
+and not counted here.
+
+The early sign-off (`make signoff-early`) runs `signoff run --early` on
+`build/flow/6_detail_place.def`, which judges the lock, the constraints and
+the taps in the func and shift modes. Its best verdict is SIGNOFF PARTIAL,
+and CI fails on any other verdict or when either mode was not judged. It
+took 4 min 37 s on this machine, beside the 23 minutes that the rest of CI
+takes from a clean clone.
 
 | Target | Result |
 |---|---|
@@ -77,6 +86,7 @@ final netlist against the RTL. On this machine it takes about 23 minutes from a 
 | `make equiv-synth`, `make equiv-final` | synthesized and final netlist against the RTL |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
 | `make test-checks` | the project's own checks on good and broken inputs |
+| `make signoff-early` | lock, constraints and taps of the placed design in both modes, verdict SIGNOFF PARTIAL |
 
 The project needs the `signoff` command, which is the sign-off of record; only
 its SIGNOFF PASS signs the design off. `signoff run signoff/mci.toml` runs it

@@ -275,3 +275,27 @@ signoff-early: $(FLOW_DIR)/6_detail_place.odb
 # netlist against the RTL
 ci: model-test signoff-function gds check-floorplan signoff-early gate scan-shift clock-sinks ir-report \
     netlist-bench test-checks equiv-final
+
+# =============================================================================
+# Whole sign-off
+# =============================================================================
+
+.PHONY: signoff signoff-own clock-skew
+
+# Clock skew held to its targets at every corner, with no open item excusing
+# a miss
+clock-skew: clock-sinks
+	$(PYTHON) scripts/check_clocks.py $(CHECK_DIR)/clock_sinks.csv
+
+# The own checks run before the hour-long sign-off run, so that their failures
+# show early. Every part runs even when an earlier one fails, and the summary
+# at the end names the parts that passed. SIGNOFF_ARGS goes to the sign-off
+# command, for example --record or --release.
+SIGNOFF_PARTS  := scan-shift xcheck clock-skew ir-report check-floorplan netlist-bench
+SIGNOFF_ARGS   ?=
+
+signoff: gds
+	SIGNOFF=$(SIGNOFF) scripts/run_signoff.sh --out $(SIGNOFF_OUT)/whole $(SIGNOFF_PARTS) -- $(SIGNOFF_ARGS)
+
+signoff-own: gds
+	scripts/run_signoff.sh $(SIGNOFF_PARTS)

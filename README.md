@@ -70,6 +70,20 @@ and CI fails on any other verdict or when either mode was not judged. It
 took 4 min 37 s on this machine, beside the 23 minutes that the rest of CI
 takes from a clean clone.
 
+The whole sign-off is `make signoff`. It builds the design to GDS, then runs
+the project's own checks and last the sign-off command whole, with
+`signoff run signoff/mci.toml --out build/signoff-make/whole`. The own checks
+are the scan shift, the four-state reset check, the clock skew at each
+corner without the open items (`make clock-skew`), the IR check, the
+floorplan check and the bench on the final netlist. Every part runs even
+when an earlier one fails, and the last lines list the parts that passed and
+those that failed. The target fails when any part fails, and the sign-off
+run passes only with SIGNOFF PASS. `SIGNOFF_ARGS` hands options to the
+sign-off command (`make signoff SIGNOFF_ARGS=--record` or `--release`).
+`make signoff-own` runs the own checks alone. Note that the ss skew miss
+that `signoff/pending` lists fails `make clock-skew`, and with it
+`make signoff`, until the clock tree meets its target.
+
 | Target | Result |
 |---|---|
 | `make kit` | run-time kit lists without the withdrawn 512x32 SRAM, SRAM views for the flow |
@@ -87,6 +101,9 @@ takes from a clean clone.
 | `make check-floorplan` | placed design against the floorplan and scan targets |
 | `make test-checks` | the project's own checks on good and broken inputs |
 | `make signoff-early` | lock, constraints and taps of the placed design in both modes, verdict SIGNOFF PARTIAL |
+| `make clock-skew` | clock skew at each corner against its target, with no open item excusing a miss |
+| `make signoff` | the own checks, then the whole sign-off run, and a list of the parts that passed |
+| `make signoff-own` | the own checks of `make signoff` without the sign-off run |
 
 The project needs the `signoff` command, which is the sign-off of record; only
 its SIGNOFF PASS signs the design off. `signoff run signoff/mci.toml` runs it
@@ -107,7 +124,7 @@ the pictures, KLayout merges the GDS, Verilator runs the bench and Debian's
 | `tests/` | model tests, generated cases, the four-state check, scan shift, netlist bench, own checks' bad inputs |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | kit set-up, one script per layout stage, GDS merge, hand-off views |
-| `scripts/` | floorplan, gate, clock and IR checks |
+| `scripts/` | floorplan, start utilization, gate, clock, IR and early sign-off checks, the sign-off run |
 | `tools/` | tool commands, hooks, synthesis script, versions |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | table of runs, their records and the sign-off excerpts |

@@ -66,9 +66,9 @@ and not counted here.
 The early sign-off (`make signoff-early`) runs `signoff run --early` on
 `build/flow/6_detail_place.def`, which judges the lock, the constraints and
 the taps in the func and shift modes. Its best verdict is SIGNOFF PARTIAL,
-and CI fails on any other verdict or when either mode was not judged. It
-took 4 min 37 s on this machine, beside the 23 minutes that the rest of CI
-takes from a clean clone.
+and CI fails on any other verdict or when either mode was not judged. From
+a clean clone `make ci` took 28 min 37 s on this machine, about 4 minutes of
+it in the early sign-off.
 
 The whole sign-off is `make signoff`. It builds the design to GDS, then runs
 the project's own checks and last the sign-off command whole, with

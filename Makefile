@@ -192,22 +192,33 @@ test-checks: $(FLOW_DIR)/6_detail_place.odb $(FLOW_DIR)/reports/gate_shift.log
 # Hand-off views
 # =============================================================================
 
-# GDS, abstract LEF, a Liberty model a corner, netlist, SPEF and SDC of the
-# final layout, gathered in one folder
+# GDS with its pins drawn, abstract LEF, a Liberty model and a SPEF a corner
+# from that corner's own extraction, netlist, and the SDC of each mode
 HANDOFF_DIR    := $(BUILD)/handoff
+HANDOFF_WORK   := $(HANDOFF_DIR)/work
+HANDOFF_ENV     = KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) HANDOFF_DIR=$(HANDOFF_DIR)
 
 .PHONY: handoff
 
+# Private, so that the flow stages behind this target keep their own
+# thread count and stamps
+handoff: private THREADS = 4
+
 handoff: $(FLOW_DIR)/final.gds
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	for corner in ss tt ff; do \
-	    $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner $(RUN_PNR) flow/handoff.tcl \
-	        > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_WORK)
+	for mode in func shift; do \
+	    grep -v '^ *set_driving_cell' constraints/mci_$$mode.sdc > $(HANDOFF_WORK)/mci_$$mode.sdc; \
 	done
-	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/mci.gds
+	for corner in ss tt ff; do \
+	    $(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_MODE=func HANDOFF_SDC=$(HANDOFF_WORK)/mci_func.sdc \
+	        $(RUN_PNR) flow/handoff.tcl > $(HANDOFF_WORK)/handoff_$$corner.log 2>&1 \
+	        || { tail -20 $(HANDOFF_WORK)/handoff_$$corner.log; exit 1; }; \
+	done
+	$(HANDOFF_ENV) HANDOFF_CORNER=tt HANDOFF_MODE=shift HANDOFF_SDC=$(HANDOFF_WORK)/mci_shift.sdc \
+	    $(RUN_PNR) flow/handoff.tcl > $(HANDOFF_WORK)/handoff_shift.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/handoff_shift.log; exit 1; }
+	$(PYTHON_EXE) scripts/handoff_gds.py --gds $(FLOW_DIR)/final.gds --tech $(GDS_TECH) --out $(HANDOFF_DIR)/mci.gds
 	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/mci.v
-	cp $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/mci.spef
-	cp $(FLOW_DIR)/final.sdc $(HANDOFF_DIR)/mci.sdc
 	ls $(HANDOFF_DIR)
 
 # =============================================================================

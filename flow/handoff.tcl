@@ -1,15 +1,27 @@
 # -----------------------------------------------------------------------------
-# handoff.tcl    Abstract LEF and timing model of one corner
+# handoff.tcl    Parasitics, timing model and constraints of one corner
 # -----------------------------------------------------------------------------
 
 source flow/settings.tcl
 set_thread_count $threads
 
 set corner     $::env(HANDOFF_CORNER)
+set mode       $::env(HANDOFF_MODE)
 set kit_dir    $::env(KIT_DIR)
 set flow_dir   $::env(FLOW_DIR)
 set out_dir    $::env(HANDOFF_DIR)
-set corner_names {ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95}
+set rules_dir  $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+
+# Liberty and extraction rules of each corner, as sign-off takes them
+set corner_views {
+    ss {liberty ss_100C_1v60 rules max}
+    tt {liberty tt_025C_1v80 rules nom}
+    ff {liberty ff_n40C_1v95 rules min}
+}
+if {![dict exists $corner_views $corner]} {
+    error "corner $corner is not one of [dict keys $corner_views]"
+}
+if {$mode ni {func shift}} { error "mode $mode is neither func nor shift" }
 
 proc read_list {path} {
     set channel [open $path]
@@ -22,34 +34,49 @@ proc read_list {path} {
 # Final layout at one corner
 # =============================================================================
 
-# One corner a session, since a session with several corners loaded gives
-# the fast view the slow clock-to-output
+# One corner a session, since with several loaded the fast model takes the
+# slow corner's clock-to-output
 foreach lef [read_list $kit_dir/lef.list] { read_lef $lef }
-foreach lib [read_list $kit_dir/liberty_[dict get $corner_names $corner].list] { read_liberty $lib }
+foreach lib [read_list $kit_dir/liberty_[dict get $corner_views $corner liberty].list] {
+    read_liberty $lib
+}
 read_db $flow_dir/final.odb
 
-# The model's arcs start at the pins, so the SDC is read without its
-# driving cell, which would be counted into every input arc
-set source [open $::env(SDC)]
-set lines [lmap line [split [read $source] "\n"] {
-    if {[string match "set_driving_cell *" $line]} continue
-    set line
-}]
-close $source
-set copy [open $out_dir/mci_$corner.sdc w]
-puts $copy [join $lines "\n"]
-close $copy
+# =============================================================================
+# Parasitics
+# =============================================================================
 
+set spef $out_dir/mci_$corner.spef
+if {$mode eq "func"} {
+    set rules [dict get $corner_views $corner rules]
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $spef
+}
+
+# =============================================================================
+# Constraints
+# =============================================================================
+
+# The SDC comes without its driving cells, which name the slow library and
+# would be counted into every input arc of the model. The loads it sets are
+# timed only once the SPEF is read after it.
 set ::clock_tree_built 1
-read_sdc $out_dir/mci_$corner.sdc
+read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
-read_spef $flow_dir/final.spef
+read_spef $spef
 
 # =============================================================================
 # Views
 # =============================================================================
 
-write_timing_model -library_name mci_$corner $out_dir/mci_$corner.lib
+if {$mode eq "func"} {
+    write_timing_model -library_name mci_$corner $out_dir/mci_$corner.lib
+}
+
+# The top routes nothing across the block, so every layer that the block
+# uses is blocked whole; the default abstract lists each shape and fills
+# 20 MB
 if {$corner eq "tt"} {
-    write_abstract_lef $out_dir/mci.lef
+    write_sdc $out_dir/mci_$mode.sdc
+    if {$mode eq "func"} { write_abstract_lef -bloat_occupied_layers $out_dir/mci.lef }
 }

@@ -219,6 +219,10 @@ handoff: $(FLOW_DIR)/final.gds
 	    || { tail -20 $(HANDOFF_WORK)/handoff_shift.log; exit 1; }
 	$(PYTHON_EXE) scripts/handoff_gds.py --gds $(FLOW_DIR)/final.gds --tech $(GDS_TECH) --out $(HANDOFF_DIR)/mci.gds
 	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/mci.v
+	$(PYTHON_EXE) scripts/check_abstract.py --lef $(HANDOFF_DIR)/mci.lef --gds $(HANDOFF_DIR)/mci.gds \
+	    --def $(FLOW_DIR)/final.def --tech $(GDS_TECH) --lef-list $(KIT_DIR)/lef.list \
+	    --liberty $(addprefix $(HANDOFF_DIR)/mci_,$(addsuffix .lib,ss tt ff)) > $(HANDOFF_WORK)/abstract.txt; \
+	    status=$$?; grep -E "^(FAIL|ABSTRACT)" $(HANDOFF_WORK)/abstract.txt | tail -20; exit $$status
 	ls $(HANDOFF_DIR)
 
 # =============================================================================

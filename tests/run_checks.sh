@@ -154,6 +154,52 @@ expect "unknown port refused" 1 "has no port" \
     python3 scripts/remove_ports.py build/flow/final.v --top mci --port scan_outs
 
 # =============================================================================
+# Abstract of the hand-off views
+# =============================================================================
+
+# The small block of tests/cases/abstract, streamed and given drawn pins as
+# make handoff does with the final layout
+python_kl=${PYTHON_EXE:-/opt/eda/bin/python}
+tech=${FLOW_HOME:-/opt/orfs/flow}/platforms/sky130hd/sky130hd.lyt
+case=tests/cases/abstract
+head -1 "$lefs" > "$work/tech.list"
+: > "$work/cells.list"
+"$python_kl" flow/stream_gds.py --def $case/block.def --top tiny --tech "$tech" \
+    --lef-list "$work/tech.list" --gds-list "$work/cells.list" --out "$work/streamed.gds" > /dev/null
+"$python_kl" scripts/handoff_gds.py --gds "$work/streamed.gds" --tech "$tech" --out "$work/block.gds" > /dev/null
+abstract() {
+    "$python_kl" scripts/check_abstract.py --lef "$1" --gds "$2" --def $case/block.def --tech "$tech" \
+        --lef-list "$work/tech.list"
+}
+
+expect "abstract matches GDS and DEF" 0 "ABSTRACT PASS" abstract $case/block.lef "$work/block.gds"
+
+# A pin moved to another edge
+sed 's/RECT  0 14.85 0.8 15.15 ;/RECT  30 29.7 30.8 30 ;/' $case/block.lef > "$work/moved.lef"
+expect "pin on another edge" 1 "FAIL pin c_in: no GDS pin shape" abstract "$work/moved.lef" "$work/block.gds"
+
+# A pin on another layer
+sed '/PIN d_out/,/END d_out/ s/LAYER met3/LAYER met4/' $case/block.lef > "$work/layer.lef"
+expect "pin on another layer" 1 "FAIL pin d_out: 1 LEF shapes not in the DEF" abstract "$work/layer.lef" "$work/block.gds"
+
+# A strap end without its supply pin
+sed '/RECT  36 9.2 40 10.8 ;/d' $case/block.lef > "$work/supply.lef"
+expect "strap end without supply pin" 1 "ends at the east edge without a supply pin" \
+    abstract "$work/supply.lef" "$work/block.gds"
+
+# An obstruction that leaves half of the straps open
+awk '/^  OBS/ { obs = 1 } obs && /LAYER met5/ { met5 = 1 } met5 && /RECT/ { sub(/RECT  0 0 40 30/, "RECT  0 0 20 30"); met5 = 0 } { print }' \
+    $case/block.lef > "$work/open.lef"
+expect "obstruction short of the straps" 1 "met5.drawing: GDS shapes outside the obstructions" \
+    abstract "$work/open.lef" "$work/block.gds"
+
+# The stream's own GDS, whose pins carry no drawn metal
+expect "pins without drawn metal" 1 "FAIL pin a_in: GDS has no drawn met2" abstract $case/block.lef "$work/streamed.gds"
+
+# A missing abstract is a failure, never a pass
+expect "missing abstract" 1 "FAIL cannot run" abstract "$work/none.lef" "$work/block.gds"
+
+# =============================================================================
 # Scan shift, clock sinks, IR drop and the netlist bench
 # =============================================================================
 

@@ -196,13 +196,14 @@ test-checks: $(FLOW_DIR)/6_detail_place.odb $(FLOW_DIR)/reports/gate_shift.log
 # from that corner's own extraction, netlist, and the SDC of each mode
 HANDOFF_DIR    := $(BUILD)/handoff
 HANDOFF_WORK   := $(HANDOFF_DIR)/work
+READBACK_DIR   := $(HANDOFF_DIR)/readback
 HANDOFF_ENV     = KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) HANDOFF_DIR=$(HANDOFF_DIR)
 
-.PHONY: handoff
+.PHONY: handoff handoff-check
 
-# Private, so that the flow stages behind this target keep their own
+# Private, so that the flow stages behind these targets keep their own
 # thread count and stamps
-handoff: private THREADS = 4
+handoff handoff-check: private THREADS = 4
 
 handoff: $(FLOW_DIR)/final.gds
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_WORK)
@@ -224,6 +225,21 @@ handoff: $(FLOW_DIR)/final.gds
 	    --liberty $(addprefix $(HANDOFF_DIR)/mci_,$(addsuffix .lib,ss tt ff)) > $(HANDOFF_WORK)/abstract.txt; \
 	    status=$$?; grep -E "^(FAIL|ABSTRACT)" $(HANDOFF_WORK)/abstract.txt | tail -20; exit $$status
 	ls $(HANDOFF_DIR)
+
+# Each corner's model in a wrapper top, against flat timing of the block on
+# that corner's extraction
+handoff-check: handoff
+	rm -rf $(READBACK_DIR) && mkdir -p $(READBACK_DIR)
+	for corner in ss tt ff; do \
+	    for side in block model; do \
+	        $(HANDOFF_ENV) HANDOFF_CORNER=$$corner READBACK_SIDE=$$side READBACK_DIR=$(READBACK_DIR) \
+	        HANDOFF_SDC=$(HANDOFF_WORK)/mci_func.sdc $(RUN_PNR) flow/readback.tcl \
+	            > $(READBACK_DIR)/$${side}_$$corner.log 2>&1 \
+	            || { tail -20 $(READBACK_DIR)/$${side}_$$corner.log; exit 1; }; \
+	    done; \
+	done
+	$(PYTHON) scripts/compare_readback.py --readback $(READBACK_DIR) --views $(HANDOFF_DIR) \
+	    --csv $(READBACK_DIR)/arcs.csv | tee $(READBACK_DIR)/arcs.txt
 
 # =============================================================================
 # Final layout gate

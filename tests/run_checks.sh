@@ -200,6 +200,35 @@ expect "pins without drawn metal" 1 "FAIL pin a_in: GDS has no drawn met2" abstr
 expect "missing abstract" 1 "FAIL cannot run" abstract "$work/none.lef" "$work/block.gds"
 
 # =============================================================================
+# Read-back of the timing models
+# =============================================================================
+
+# One input and one output of tests/cases/readback, flat and through a model
+readback() { python3 scripts/compare_readback.py --readback "$1" --views tests/cases/readback --corners tt; }
+mkdir -p "$work/readback"
+cp tests/cases/readback/*.json "$work/readback/"
+
+expect "model arcs equal the block's" 0 "READBACK PASS" readback tests/cases/readback
+
+# A clock-to-output 50 ps longer in the model
+sed -i 's/3.592e-09/3.642e-09/g' "$work/readback/model_tt.json"
+expect "model arc off by 50 ps" 1 "FAIL tt: output m_axis_tdata\[0\] clock to output, max" readback "$work/readback"
+
+# An input that the model does not time
+cp tests/cases/readback/model_tt.json "$work/readback/"
+python3 - "$work/readback/model_tt.json" <<'PYTHON'
+import json, sys
+document = json.load(open(sys.argv[1]))
+document["paths"][0]["report"]["checks"] = []
+json.dump(document, open(sys.argv[1], "w"))
+PYTHON
+expect "input without a model path" 1 "has a path on one side only" readback "$work/readback"
+
+# A missing side is a failure, never a pass
+rm "$work/readback/model_tt.json"
+expect "missing model side" 1 "FAIL cannot run" readback "$work/readback"
+
+# =============================================================================
 # Scan shift, clock sinks, IR drop and the netlist bench
 # =============================================================================
 

@@ -10,7 +10,8 @@ Each run that decided something is listed below with its record. For
 placement runs, timing is setup and hold WNS at ss in mode func with ideal
 clocks. For routed runs it is the sign-off command's worst setup and hold
 slack over both modes and all three corners. Overflow counts global-routing
-edges beyond their physical tracks, and DRC the sign-off deck's markers.
+edges beyond their physical tracks, and DRC the sign-off deck's markers. The
+hand-off run compares the timing models with flat timing of the block.
 
 .. table:: Runs
 
@@ -24,4 +25,5 @@ edges beyond their physical tracks, and DRC the sign-off deck's markers.
    R1    r1_first_route          GDS            +0.435    0.00     -0.005  none      not run 6.41 mm2 die      GDS stream and scan_in mended
    R2    r2_second_route         GDS            +0.183    0.00     +0.086  none      0       6.41 mm2 die      rtl, slew and sdc mended
    R3    r3_signoff              GDS, sign-off  +0.183    0.00     +0.085  none      0       6.41 mm2 die      SIGNOFF PASS
+   H1    h1_handoff              hand-off views                                                                arcs within 11.5 ps of flat
    ===== ======================= ============== ========= ======== ======= ========= ======= ================= ============================

@@ -1,0 +1,368 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst    Hand-off views and rules for chip integration
+.. ----------------------------------------------------------------------------
+
+================================================
+MCI Motion-Compensated Interpolator: Integration
+================================================
+
+1. Design
+=========
+
+``mci`` is handed to the chip as one hardened block on sky130hd. It holds
+about 72,000 placed cells and fourteen ``sky130_sram_1kbyte_1rw1r_32x256_8``
+macros, routes its signals on met1 to met4 and carries its own power grid up
+to met5. The chip connects its core clock ``clk`` (106 MHz), its APB clock
+``pclk`` (40 MHz), both resets, the AXI4 read port to memory, the vector link
+from the motion estimator, the pixel stream to the display back end, the APB
+register port and the scan ports. Functions, ports and registers are those
+of the specification and of the port description (MCI Motion-Compensated
+Interpolator: Ports).
+
+Figures measured on the layout name the run that gave them, from the table
+of runs. Run R3 is the whole sign-off of the layout that ``make gds`` builds,
+and run H1 is ``make handoff-check`` at commit ``886f437`` on that same
+layout. When the layout changes, both are run again and the tables below
+renewed.
+
+2. Views
+========
+
+``make handoff`` writes the views below into ``build/handoff`` from the final
+layout, and ``make handoff-check`` writes them and reads them back. Each
+corner's SPEF and Liberty model come from a session of their own, with that
+corner's cell libraries and extraction rules (maximum RC at ss, nominal at
+tt, minimum at ff, as sign-off takes them), and each model is written from
+the func constraints without their driving cells.
+
+.. table:: Hand-off views
+
+   ========================== ==============================================================
+   File                       Content
+   ========================== ==============================================================
+   ``mci.gds``                layout, pin shapes drawn in metal as well as on the pin datatype
+   ``mci.lef``                abstract with outline, pins, supply pins, used layers blocked
+   ``mci_ss.lib``             timing model at ss_100C_1v60, maximum RC, mode func
+   ``mci_tt.lib``             timing model at tt_025C_1v80, nominal RC, mode func
+   ``mci_ff.lib``             timing model at ff_n40C_1v95, minimum RC, mode func
+   ``mci.v``                  netlist
+   ``mci_ss.spef``            parasitics at maximum RC
+   ``mci_tt.spef``            parasitics at nominal RC
+   ``mci_ff.spef``            parasitics at minimum RC
+   ``mci_func.sdc``           constraints of mode func, port delays tied to a register's clock
+   ``mci_shift.sdc``          constraints of mode shift, likewise
+   ========================== ==============================================================
+
+``make handoff`` fails unless every pin and supply pin of the abstract
+matches the GDS and the DEF by layer and position, each supply pin lies on a
+met5 strap end of its own net, the obstructions cover every routing-layer
+shape of the GDS and each model has the abstract's pins. ``make
+handoff-check`` times each model in a wrapper top and the block flat at the
+same corner and extraction, and fails where an arc differs by more than
+15 ps. In run H1 the arcs agreed within 11.5 ps at ss, 7.0 ps at tt and 5.4
+ps at ff.
+
+3. Outline and pins
+===================
+
+The outline is the frozen one of the specification, section 7.5, a die of
+3194.92 x 2005.60 um with the core 10 um inside each edge and the origin at
+the lower left corner.
+
+Every signal pin is a single rectangle at the die edge, as the following
+table gives from the abstract of run H1. Positions run along the edge, x on
+the north and south edges and y on the west and east edges, and name the
+pins' centres.
+
+.. table:: Signal pins by edge and layer (run H1)
+
+   ===================================================== ===== ====== ====== ================== ===============
+   Ports                                                 Edge  Layer  Bits   Position (um)      Pin (um)
+   ===================================================== ===== ====== ====== ================== ===============
+   ``m_axi_*``                                           north met2   303    41.17 to 2343.47   0.14 x 0.485
+   ``vec_*``                                             west  met3   35     853.06 to 1150.90  0.8 x 0.3
+   ``m_axis_*``                                          east  met3   68     867.34 to 1004.02  0.8 x 0.3
+   ``apb_*``, ``irq``                                    south met2   82     41.17 to 1135.97   0.14 x 0.485
+   ``clk``                                               south met2   1      1315.37            0.14 x 0.485
+   ``pclk``                                              south met2   1      956.57             0.14 x 0.485
+   ``rst_n``, ``presetn``                                south met2   2      997.97 to 1009.47  0.14 x 0.485
+   ``scan_in``, ``scan_out``, ``scan_mode``, ``scan_en`` south met2   34     45.77 to 3153.07   0.14 x 0.485
+   ===================================================== ===== ====== ====== ================== ===============
+
+The abstract blocks li1, met1 to met5 and the wells over the whole outline,
+so the chip routes nothing across the block and reaches each pin from
+outside the edge. Every input pin that drives a gate carries its gate area
+for the antenna check and every output its diffusion area. The three inputs
+that drive nothing (``apb_paddr[1:0]``, ``m_axi_rlast``) carry none.
+
+Outputs that are constant 0 (``m_axi_arlen[7:1]``, ``m_axi_araddr[4:0]``)
+and inputs that are not read (``m_axi_rlast``, ``apb_paddr[1:0]``) have no
+timing arc, as the AXI4 rules of section 7.1 explain.
+
+4. Power
+========
+
+4.1 Supply pins and grid
+------------------------
+
+The block has one supply, VDD at 1.8 V, and its ground VSS. Its grid has
+met1 rails, met4 straps and horizontal met5 straps that run over the whole
+width. The supply pins are the met5 straps' ends at the west and east edges,
+as the following table gives from run H1. The chip's grid must join every
+strap end on both edges in met5, since the drop below is computed with each
+end fed.
+
+.. table:: Supply pins (run H1)
+
+   ======= ====== ========= ============================ =====================================
+   Net     Layer  Straps    Strap centres, y (um)        Pins at each strap end (um)
+   ======= ====== ========= ============================ =====================================
+   VDD     met5   72        38.08 to 1969.28, 27.2 apart 4.0 x 1.6, with a 1.6 x 1.6 square
+   VSS     met5   73        24.48 to 1982.88, 27.2 apart 4.0 x 1.6, with a 1.6 x 1.6 square
+   ======= ====== ========= ============================ =====================================
+
+The straps are 1.6 um wide, so VDD and VSS alternate every 13.6 um. The SRAM
+rings (``vccd1``, ``vssd1``) join the same nets inside the block.
+
+4.2 IR drop and power
+---------------------
+
+Static drop is judged against 3 % of the rail (54 mV), with 3.5 mW added for
+each SRAM, as the following table gives. The chip's own grid drop up to the
+strap ends comes on top of it.
+
+.. table:: Static IR drop of the block (run R3)
+
+   ============================ ============================= ========================
+   Figure                       Value                         Source
+   ============================ ============================= ========================
+   Sign-off, worst rail         13.7 mV, 0.76 %               R3, sign-off check ir
+   Own check, VDD at tt         25.9 mV, 1.44 %               R3, ``make ir-report``
+   Own check, VSS at tt         19.8 mV, 1.10 %               R3, ``make ir-report``
+   Own check, power taken       195.6 mW cells, 49.0 mW SRAM  R3, ``make ir-report``
+   ============================ ============================= ========================
+
+The own check takes every strap end as an ideal source and an activity of
+0.1. On the sign-off workload the block takes 232.0 mW at tt, of which
+106.8 mW is in the SRAMs (run R3). Power at ss and ff was not measured.
+
+5. Clocks and timing
+====================
+
+5.1 Clocks
+----------
+
+The clocks and their uncertainties are those of the specification, section
+5.1. ``clk`` and ``pclk`` are asynchronous to each other, and every crossing
+lies inside the block. The clocks' insertion from the pin to the registers
+is given in the following table, without derates. The mean is what the port
+budgets count from, so the chip's registers that talk to the block are to be
+clocked that much after the block's clock pin.
+
+.. table:: Clock insertion at the registers in ns, least / mean / greatest (run H1)
+
+   ======= ========= ======================= ======================= =======================
+   Clock   Sinks     ss, maximum RC          tt, nominal RC          ff, minimum RC
+   ======= ========= ======================= ======================= =======================
+   clk     16,510    4.659 / 4.843 / 5.062   2.532 / 2.650 / 2.780   1.675 / 1.756 / 1.839
+   pclk    191       1.032 / 1.041 / 1.072   0.577 / 0.586 / 0.602   0.389 / 0.395 / 0.405
+   ======= ========= ======================= ======================= =======================
+
+The sinks are the flops. The 28 SRAM clock pins lie within the flops' range
+(run R3, ``make clock-sinks``). The clk tree's skew over flops and SRAM pins
+is 0.402 ns at ss, 0.234 ns at tt and 0.186 ns at ff (run R3, ``make
+clock-sinks``), and misses the project's own 0.28 ns target at ss, which
+stands as an open item.
+
+5.2 Port budgets
+----------------
+
+Every input is taken by a flop at the block edge and every output leaves
+one. The budgets below are those of the func constraints, counted from the
+mean clock arrival at the block's registers, with 20 fF on each output.
+
+.. table:: Port budgets, mode func
+
+   ================================================ ====== ======================= =======================
+   Ports                                            Clock  Inputs, max / min (ns)  Outputs, max / min (ns)
+   ================================================ ====== ======================= =======================
+   ``m_axi_*``                                      clk    4.7 / 0.0               4.7 / 0.0
+   ``vec_*``                                        clk    3.8 / 0.0               3.8 / 0.0
+   ``m_axis_*``                                     clk    4.2 / 0.0               4.2 / 0.0
+   ``scan_in[14:0]``                                clk    4.7 / 0.0
+   ``apb_*``, ``irq``                               pclk   10.0 / 0.0              10.0 / 0.0
+   ``scan_in[15]``                                  pclk   10.0 / 0.0
+   ``rst_n``, ``presetn``                           none   9.433 ns bound, no hold
+   ================================================ ====== ======================= =======================
+
+Through the models, with the chip's registers clocked at the mean insertion,
+the budgets leave the least slack below. Late slack is setup at an input and
+the latest output, early slack is hold.
+
+.. table:: Least slack on the budgets through the models in ns, late / early (run H1)
+
+   ============================ ================= ================= =================
+   Ports                        ss                tt                ff
+   ============================ ================= ================= =================
+   AXI inputs                   +0.484 / +1.002   +2.303 / +0.466   +3.078 / +0.273
+   AXI outputs                  +1.392 / +1.278   +2.854 / +0.616   +3.447 / +0.378
+   Vector inputs                +2.984 / +0.908   +4.195 / +0.469   +4.610 / +0.271
+   ``vec_ready``                +2.092 / +2.215   +3.664 / +1.140   +4.272 / +0.725
+   ``m_axis_tready``            +0.822 / +0.963   +2.802 / +0.471   +3.609 / +0.280
+   Stream outputs               +2.821 / +0.667   +3.825 / +0.315   +4.227 / +0.180
+   APB inputs                   +7.611 / +0.835   +10.874 / +0.396  +12.165 / +0.223
+   APB outputs, ``irq``         +11.791 / +0.935  +13.006 / +0.440  +13.465 / +0.263
+   ``scan_in[14:0]``            +1.730 / +0.868   +3.008 / +0.456   +3.529 / +0.268
+   ``scan_in[15]``              +12.489 / +1.206  +13.334 / +0.611  +13.685 / +0.379
+   ============================ ================= ================= =================
+
+Sign-off counts the same budgets from a reference register's derated clock
+arrival and drives the inputs with a ``sky130_fd_sc_hd__buf_4``, and reads
+less, +0.183 ns for the AXI inputs at ss (run R3).
+
+5.3 Using the models
+--------------------
+
+The models' clock-to-output arcs and clock tree paths carry no derate, and
+the chip's own derates apply to them, while their setup and hold arcs
+already hold the block's. The models are of mode func. For shift, the chip
+times the block flat from the netlist, the SPEF of each corner and the shift
+constraints. The func constraints' false path to ``scan_out`` is not in the
+models, so the chip must set it again. The models give ``rst_n`` and
+``presetn`` a setup arc that counts the clk insertion, so a bound on the
+reset at the chip reads the insertion as extra slack. The block's own bound
+of one clk period from the pin to the synchronizers holds only in flat
+timing.
+
+6. Resets
+=========
+
+``rst_n`` resets the core and is also the ARESETn of the AXI4 port and of
+the vector and stream links. ``presetn`` resets the APB side. Both are
+active low, asserted asynchronously and released inside the block through a
+two-flop synchronizer of their own clock, so the chip needs no synchronizer
+of its own. The rules of the specification, section 5.2, are:
+
+- Each reset is held for at least 100 ns (four ``pclk`` cycles) with both
+  clocks running, so that the other domain sees it through its
+  synchronizer. The specification sets no order between the two.
+- The configuration registers have no reset. They are written after
+  ``presetn`` is released and before the first START, and they keep their
+  values through ``presetn``.
+- ``rst_n`` alone abandons the frame in progress, forgets outstanding
+  bursts, holds ``m_axi_arvalid``, ``m_axi_rready``, ``vec_ready`` and
+  ``m_axis_tvalid`` low and sets no DONE. The interconnect, the estimator
+  and the display back end take it as the reset of these links.
+- ``presetn`` alone does not stop a running frame, and ``apb_pready`` stays
+  low for 4 ``pclk`` cycles after its release reaches the APB logic.
+
+In shift both resets are held inactive (high) by the tester, and
+``scan_mode`` bypasses the synchronizers.
+
+7. Interfaces
+=============
+
+7.1 AXI4 read port
+------------------
+
+The block is an AXI4 read manager on ``clk``. The chip's interconnect and
+memory must accept the traffic in the following table, taken from the port
+description, section 2, and the specification, sections 4.2 and 4.5.
+
+.. table:: AXI4 read traffic
+
+   =================================== =============================================================
+   Property                            Value
+   =================================== =============================================================
+   Data width, size                    256 bits, ARSIZE 5 (32-byte beats), addresses 32-byte aligned
+   Bursts                              INCR, 1 or 2 beats (ARLEN 0 or 1)
+   IDs                                 one, with no ARID port, so data returns in order
+   Outstanding bursts                  at most 48
+   4 KB boundary                       never crossed, a 2-beat burst that would cross is split
+   Address range                       words inside the two frame buffers only
+   ``m_axi_rready``                    may fall at any time
+   Errors                              RRESP not 0 counted in AXI_ERRORS, data used as received
+   ``m_axi_rlast``                     not used, since beats are counted
+   Read rate needed                    128 beats of 32 bytes per 144 cycles (160 at a row's first tile)
+   Full block rate held up to          75 cycles from address to first data beat
+   =================================== =============================================================
+
+The 128 beats per 144 cycles are 3.0 GB/s at 106 MHz. With 48 bursts in
+flight the fetch would keep the rate up to 106 cycles of memory latency.
+The block rate is stated and measured up to 75 cycles, with 18.00 cycles a
+block at memory latencies of 0 to 75 cycles on the RTL and on the final
+netlist (run R3, ``make netlist-bench``).
+
+7.2 Vector link
+---------------
+
+The motion estimator sends one 32-bit record a block in raster order, in
+the format of the specification, section 2.1, on a valid/ready link in
+``clk``. The link takes at most one record every two cycles. ``vec_ready``
+is low after reset and after each frame's last record until START reaches
+the core, and records are then dropped until one arrives with ``vec_sof``
+high, which is block (0, 0). Within a frame ``vec_sof`` is ignored, and
+``vec_ready`` also falls while the conditioner's output is full.
+
+7.3 Output stream and latency
+-----------------------------
+
+The block is an AXI4-Stream manager of 64-bit beats, four 4:2:2 pixels a
+beat in the order of the specification, section 1.2. ``m_axis_tlast`` marks
+the last of a block's 16 beats and ``m_axis_tuser`` the first beat of a
+frame. With ``m_axis_tready`` held high a block leaves every 18 cycles,
+376.9 Mpix/s against the 297 Mpix/s of 1080p at 120 Hz. With
+``m_axis_tready`` low the beat holds and the pipeline stops behind it.
+
+The latency from a block's first read address latched by the banks to its
+first beat valid on ``m_axis_tdata`` is exactly 29 cycles for every block,
+phase and vector (specification, section 4.4), and the chip's line-delay
+matching depends on it. It read 29 to 29 in every frame on the RTL and the
+final netlist (run R3, ``make netlist-bench``).
+
+7.4 APB port
+------------
+
+The register port is APB3 on ``pclk`` with a 12-bit byte address, and
+``irq`` is a level on ``pclk``. The register map is in the port description,
+section 5.
+
+8. Test mode
+============
+
+Every flop is a scan flop on one of 16 chains, which run from ``scan_in[n]``
+to ``scan_out[n]`` as the following table gives for the layout of run R3.
+
+.. table:: Scan chains (run R3, build/flow/reports/scan_chains.txt)
+
+   ========== ======= ==================================
+   Chains     Clock   Flops
+   ========== ======= ==================================
+   0 to 14    clk     1,100 or 1,101 each, 16,510 in all
+   15         pclk    191
+   ========== ======= ==================================
+
+In shift ``scan_mode`` and ``scan_en`` are both 1 (specification, section
+5.4). ``scan_mode`` bypasses the reset synchronizers, and ``scan_en`` loads
+every flop from its chain and opens the clock gates. Both clocks run at
+25 MHz (40 ns) and both resets are held high. In func both ports are held at 0, ``scan_in`` is
+timed with the AXI port's budget so that each chain's first flop keeps its
+checks, and ``scan_out`` is a false path. A pattern shifts through each
+chain of the final netlist at its length (run R3, ``make scan-shift``).
+
+9. Not checked
+==============
+
+- No ATPG was run and there is no fault coverage figure. The chains were
+  only shifted.
+- The SRAM views are typical only. Paths inside the block through the SRAMs
+  are timed at ss and ff on that view with a 10 % derate, so the block's own
+  slack at those corners is an estimate. No boundary arc of the models
+  passes through an SRAM (run H1).
+- The abstract was read back by the layout tool and its models timed in a
+  wrapper, but no chip top was placed, routed, extracted or checked for DRC
+  and LVS against it.
+- No model of mode shift is written, and capture (``scan_mode`` at 1 with
+  ``scan_en`` at 0) is not constrained as a mode of its own.
+- Power and IR drop were measured at tt only, and neither dynamic drop nor
+  electromigration at the strap ends was checked.

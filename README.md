@@ -67,7 +67,8 @@ final netlist against the RTL. On this machine it takes about 23 minutes from a 
 | `make synth` | `build/synth/mci.v` |
 | `make place` | `build/flow/6_detail_place.def` and its database |
 | `make gds` | clock trees, routing, ECO, fill, `build/flow/final.{def,v,spef,sdc,gds}` |
-| `make handoff` | GDS, abstract LEF, Liberty at ss, tt and ff, netlist, SPEF and SDC in `build/handoff` |
+| `make handoff` | GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlist and the SDC of each mode in `build/handoff`, checked against the GDS and DEF |
+| `make handoff-check` | the views, then each corner's model in a wrapper top against flat timing of the block |
 | `make gate` | the final layout against the open items, in both modes |
 | `make bench` | every bench run on the RTL in Verilator, without the sign-off command |
 | `make netlist-bench` | latency and block rate over every phase and the vector corners, on the RTL and the final netlist |
@@ -77,6 +78,11 @@ final netlist against the RTL. On this machine it takes about 23 minutes from a 
 | `make equiv-synth`, `make equiv-final` | synthesized and final netlist against the RTL |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
 | `make test-checks` | the project's own checks on good and broken inputs |
+
+Chip integration takes the block from `make handoff`. `doc/integration.rst` gives
+the views, the outline and pins, the supplies, the clock insertion, the
+resets and the interfaces, with the run behind each figure, and
+`make handoff-check` renews the read-back on a new layout (run H1).
 
 The project needs the `signoff` command, which is the sign-off of record; only
 its SIGNOFF PASS signs the design off. `signoff run signoff/mci.toml` runs it
@@ -90,11 +96,11 @@ the pictures, KLayout merges the GDS, Verilator runs the bench and Debian's
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, ports and registers, review table, verification, rebank record |
+| `doc/` | specification, ports and registers, review table, verification, rebank record, integration notes |
 | `rtl/` | SystemVerilog, one module a file |
 | `model/` | reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking bench and the quiet SRAM model |
-| `tests/` | model tests, generated cases, the four-state check, scan shift, netlist bench, own checks' bad inputs |
+| `tests/` | model tests, generated cases, the hand-off checks' small cases (`cases/abstract`, `cases/readback`), the four-state check, scan shift, netlist bench, own checks' bad inputs |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | kit set-up, one script per layout stage, GDS merge, hand-off views |
 | `scripts/` | floorplan, gate, clock and IR checks |

@@ -74,8 +74,8 @@ if {$mode eq "func"} {
 }
 
 # The top routes nothing across the block, so every layer that the block
-# uses is blocked whole; the default abstract lists each shape and fills
-# 20 MB
+# uses is blocked whole. The default abstract lists each shape, fills 20 MB
+# and left li1, met1 and met3 shapes open.
 if {$corner eq "tt"} {
     write_sdc $out_dir/mci_$mode.sdc
     if {$mode eq "func"} { write_abstract_lef -bloat_occupied_layers $out_dir/mci.lef }

@@ -87,8 +87,8 @@ if {$side eq "model"} {
 # =============================================================================
 
 # Port delays count from the clock ports here, as the top has no tree of its
-# own to take a mean arrival from; the arcs are read off the paths, which
-# leaves the reference out of them
+# own to take a mean arrival from. The arcs are read off the paths, which
+# leaves the reference out of them.
 set ::clock_tree_built 0
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
@@ -134,7 +134,7 @@ puts $channel "\"outputs\": \[[join $outputs {, }]\],"
 # Clock insertion at the registers
 # =============================================================================
 
-# Rise arrival at each register's clock pin, early and late; macros and clock
+# Rise arrival at each register's clock pin, early and late. Macros and clock
 # gates are no sinks of the tree. The derates are taken off first, as the
 # model's clock tree paths carry none. The model gives its insertion in the
 # Liberty file, so only the block is measured here.

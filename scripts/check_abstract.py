@@ -58,7 +58,7 @@ class Abstract:
 
 
 def shape_list(words, start, units, layer, shapes):
-    """RECT or POLYGON at words[start], appended to shapes; returns the index after its ';'."""
+    """Appends the RECT or POLYGON at words[start] to shapes and returns the index after its ';'."""
     kind = words[start]
     end = words.index(";", start)
     fields = words[start + 1:end]
@@ -330,6 +330,9 @@ def compare_def(abstract, die, def_pins, report):
             report.fail(f"pin {name}: direction {pin['direction']} in the LEF, {other['direction']} in the DEF")
         if (pin["use"] in SUPPLY_USES) != (other["use"] in SUPPLY_USES):
             report.fail(f"pin {name}: use {pin['use']} in the LEF, {other['use']} in the DEF")
+        if (pin["use"] in SUPPLY_USES) != other["special"]:
+            report.fail(f"pin {name}: use {pin['use']} in the LEF, but {'' if other['special'] else 'not '}"
+                        f"special in the DEF")
         lef_shapes = sorted(shape_key(*shape) for shape in pin["shapes"])
         def_shapes = sorted(shape_key(*shape) for shape in other["shapes"])
         if lef_shapes != def_shapes:

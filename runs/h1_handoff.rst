@@ -61,8 +61,8 @@ with 73).
 Each corner's model was timed in a generated wrapper that instantiates the
 abstract, and the block flat from the hand-off netlist and the same corner's
 SPEF, both under the func constraints with port delays counted from the
-clock ports. The arcs are read off the paths: setup and hold of each input
-to its clock pin, and each output's time from the clock pin. Budget slack
+clock ports. The arcs are read off the paths, as setup and hold of each
+input to its clock pin and each output's time from the clock pin. Budget slack
 counts the constraints' port budgets from the mean clock insertion at the
 registers, read through the model.
 

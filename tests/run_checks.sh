@@ -201,6 +201,81 @@ expect "unknown port refused" 1 "has no port" \
     python3 scripts/remove_ports.py build/flow/final.v --top mci --port scan_outs
 
 # =============================================================================
+# Abstract of the hand-off views
+# =============================================================================
+
+# The small block of tests/cases/abstract, streamed and given drawn pins as
+# make handoff does with the final layout
+python_kl=${PYTHON_EXE:-/opt/eda/bin/python}
+tech=${FLOW_HOME:-/opt/orfs/flow}/platforms/sky130hd/sky130hd.lyt
+case=tests/cases/abstract
+head -1 "$lefs" > "$work/tech.list"
+: > "$work/cells.list"
+"$python_kl" flow/stream_gds.py --def $case/block.def --top tiny --tech "$tech" \
+    --lef-list "$work/tech.list" --gds-list "$work/cells.list" --out "$work/streamed.gds" > /dev/null
+"$python_kl" scripts/handoff_gds.py --gds "$work/streamed.gds" --tech "$tech" --out "$work/block.gds" > /dev/null
+abstract() {
+    "$python_kl" scripts/check_abstract.py --lef "$1" --gds "$2" --def $case/block.def --tech "$tech" \
+        --lef-list "$work/tech.list"
+}
+
+expect "abstract matches GDS and DEF" 0 "ABSTRACT PASS" abstract $case/block.lef "$work/block.gds"
+
+# A pin moved to another edge
+sed 's/RECT  0 14.85 0.8 15.15 ;/RECT  30 29.7 30.8 30 ;/' $case/block.lef > "$work/moved.lef"
+expect "pin on another edge" 1 "FAIL pin c_in: no GDS pin shape" abstract "$work/moved.lef" "$work/block.gds"
+
+# A pin on another layer
+sed '/PIN d_out/,/END d_out/ s/LAYER met3/LAYER met4/' $case/block.lef > "$work/layer.lef"
+expect "pin on another layer" 1 "FAIL pin d_out: 1 LEF shapes not in the DEF" abstract "$work/layer.lef" "$work/block.gds"
+
+# A strap end without its supply pin
+sed '/RECT  36 9.2 40 10.8 ;/d' $case/block.lef > "$work/supply.lef"
+expect "strap end without supply pin" 1 "ends at the east edge without a supply pin" \
+    abstract "$work/supply.lef" "$work/block.gds"
+
+# An obstruction that leaves half of the straps open
+awk '/^  OBS/ { obs = 1 } obs && /LAYER met5/ { met5 = 1 } met5 && /RECT/ { sub(/RECT  0 0 40 30/, "RECT  0 0 20 30"); met5 = 0 } { print }' \
+    $case/block.lef > "$work/open.lef"
+expect "obstruction short of the straps" 1 "met5.drawing: GDS shapes outside the obstructions" \
+    abstract "$work/open.lef" "$work/block.gds"
+
+# The stream's own GDS, whose pins carry no drawn metal
+expect "pins without drawn metal" 1 "FAIL pin a_in: GDS has no drawn met2" abstract $case/block.lef "$work/streamed.gds"
+
+# A missing abstract is a failure, never a pass
+expect "missing abstract" 1 "FAIL cannot run" abstract "$work/none.lef" "$work/block.gds"
+
+# =============================================================================
+# Read-back of the timing models
+# =============================================================================
+
+# One input and one output of tests/cases/readback, flat and through a model
+readback() { python3 scripts/compare_readback.py --readback "$1" --views tests/cases/readback --corners tt; }
+mkdir -p "$work/readback"
+cp tests/cases/readback/*.json "$work/readback/"
+
+expect "model arcs equal the block's" 0 "READBACK PASS" readback tests/cases/readback
+
+# A clock-to-output 50 ps longer in the model
+sed -i 's/3.592e-09/3.642e-09/g' "$work/readback/model_tt.json"
+expect "model arc off by 50 ps" 1 "FAIL tt: output m_axis_tdata\[0\] clock to output, max" readback "$work/readback"
+
+# An input that the model does not time
+cp tests/cases/readback/model_tt.json "$work/readback/"
+python3 - "$work/readback/model_tt.json" <<'PYTHON'
+import json, sys
+document = json.load(open(sys.argv[1]))
+document["paths"][0]["report"]["checks"] = []
+json.dump(document, open(sys.argv[1], "w"))
+PYTHON
+expect "input without a model path" 1 "has a path on one side only" readback "$work/readback"
+
+# A missing side is a failure, never a pass
+rm "$work/readback/model_tt.json"
+expect "missing model side" 1 "FAIL cannot run" readback "$work/readback"
+
+# =============================================================================
 # Scan shift, clock sinks, IR drop and the netlist bench
 # =============================================================================
 

@@ -90,7 +90,8 @@ that `signoff/pending` lists fails `make clock-skew`, and with it
 | `make synth` | `build/synth/mci.v` |
 | `make place` | `build/flow/6_detail_place.def` and its database |
 | `make gds` | clock trees, routing, ECO, fill, `build/flow/final.{def,v,spef,sdc,gds}` |
-| `make handoff` | GDS, abstract LEF, Liberty at ss, tt and ff, netlist, SPEF and SDC in `build/handoff` |
+| `make handoff` | GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlist and the SDC of each mode in `build/handoff`, checked against the GDS and DEF |
+| `make handoff-check` | the views, then each corner's model in a wrapper top against flat timing of the block |
 | `make gate` | the final layout against the open items, in both modes |
 | `make bench` | every bench run on the RTL in Verilator, without the sign-off command |
 | `make netlist-bench` | latency and block rate over every phase and the vector corners, on the RTL and the final netlist |
@@ -105,6 +106,11 @@ that `signoff/pending` lists fails `make clock-skew`, and with it
 | `make signoff` | the own checks, then the whole sign-off run, and a list of the parts that passed |
 | `make signoff-own` | the own checks of `make signoff` without the sign-off run |
 
+Chip integration takes the block from `make handoff`. `doc/integration.rst` gives
+the views, the outline and pins, the supplies, the clock insertion, the
+resets and the interfaces, with the run behind each figure, and
+`make handoff-check` renews the read-back on a new layout (run H1).
+
 The project needs the `signoff` command, which is the sign-off of record; only
 its SIGNOFF PASS signs the design off. `signoff run signoff/mci.toml` runs it
 whole (61 minutes in run R3, most of it in the DRC deck); what it does not pass
@@ -117,11 +123,11 @@ the pictures, KLayout merges the GDS, Verilator runs the bench and Debian's
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, ports and registers, review table, verification, rebank record |
+| `doc/` | specification, ports and registers, review table, verification, rebank record, integration notes |
 | `rtl/` | SystemVerilog, one module a file |
 | `model/` | reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking bench and the quiet SRAM model |
-| `tests/` | model tests, generated cases, the four-state check, scan shift, netlist bench, own checks' bad inputs |
+| `tests/` | model tests, generated cases, the hand-off checks' small cases (`cases/abstract`, `cases/readback`), the four-state check, scan shift, netlist bench, own checks' bad inputs |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | kit set-up, one script per layout stage, GDS merge, hand-off views |
 | `scripts/` | floorplan, start utilization, gate, clock, IR and early sign-off checks, the sign-off run |

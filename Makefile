@@ -88,7 +88,7 @@ $(NETLIST): $(SYNTH_DIR)/synth.inputs | $(KIT_DIR)/lef.list
 # Layout stages
 # =============================================================================
 
-FLOW_COMMON    := flow/load.tcl flow/settings.tcl $(SDC_FUNC) $(KIT_FILES) $(FLOW_HOOKS)
+FLOW_COMMON    := flow/load.tcl flow/settings.tcl flow/scan_chains.tcl $(SDC_FUNC) $(KIT_FILES) $(FLOW_HOOKS)
 FLOW_ENV        = FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) NETLIST=$(NETLIST) SDC=$(SDC_FUNC) THREADS=$(THREADS) \
                   FLOW_HOOKS=$(FLOW_HOOKS)
 

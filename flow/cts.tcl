@@ -22,6 +22,27 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 detailed_placement
 
 # =============================================================================
+# Scan chains through the leaves
+# =============================================================================
+
+# The chains are stitched again through whole leaves of the built trees, so
+# that most scan links join two flops of one leaf net, whose clocks arrive
+# together
+source flow/scan_chains.tcl
+set flops [scan_flops]
+foreach root {clk pclk} {
+    set by_leaf [dict create]
+    foreach flop [dict get $flops $root] {
+        dict lappend by_leaf [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set found($root) [lmap {leaf members} $by_leaf {
+        set driver [driver_of [[[lindex $members 0] findITerm CLK] getNet]]
+        list {*}[centre [expr {[$driver getTypeName] eq "dbITerm" ? [$driver getInst] : [lindex $members 0]}]] $members
+    }]
+}
+stitch [chain_order $found(clk) $found(pclk)] $report_dir/scan_chains.txt
+
+# =============================================================================
 # Constraints again, after the tree
 # =============================================================================
 

@@ -28,10 +28,13 @@ report_worst_slack -min >> $report_dir/global_route_before_repair.rpt
 # Repair on routed estimates
 # =============================================================================
 
+# Hold waits for the routed repair. Estimated from the global routes, the
+# clk tree read 0.72 ns of skew at ss where the detailed routes gave 0.40,
+# and hold repair here padded some 5,500 paths for the difference.
+
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_repair.rpt
 

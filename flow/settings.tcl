@@ -82,6 +82,7 @@ set scan_chains          16
 set scan_pclk_chain      15
 set scan_enable_fanout   24
 set scan_enable_buffer   sky130_fd_sc_hd__buf_8
+set scan_lane_width      120.0
 
 # =============================================================================
 # Clock tree
@@ -99,7 +100,10 @@ set clock_skew_limit     0.25
 # extracts the slow corner with larger capacitance than the flow's rules
 set design_margin        10
 
-# Hold is repaired with this margin at every corner, and setup with this one
+# Hold is repaired with this margin at every corner, and setup with the next.
+# On one layout the flow's hold at ff read up to 0.105 ns better than
+# sign-off's at the same endpoints, 0.06 ns for 99% of those under 0.25 ns,
+# and still up to 0.076 ns with the kit's minimum rules, so 0.08 stays.
 set hold_margin          0.08
 set setup_margin         0.05
 

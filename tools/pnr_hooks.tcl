@@ -9,23 +9,43 @@
 # Without a bound the tree builder spends skew on timing, and the port
 # budgets count from the registers' mean arrival
 proc hook_cts_options {} {
-    return {-max_skew 0.15}
+    return {-max_skew 0.15 -no_timing}
+}
+
+# =============================================================================
+# Routed clock trees
+# =============================================================================
+
+# Routing spreads the trees' arrivals further than the tree builder's
+# estimate, so the routed trees are evened out first
+proc hook_routed_clock {} {
+    global clock_skew_limit PLATFORM_DIR
+    repair_clock_tree -max_skew $clock_skew_limit -extract_args [list -ext_model_file $PLATFORM_DIR/rcx_patterns.rules]
+}
+
+# =============================================================================
+# Edits of the routed design
+# =============================================================================
+
+proc hook_open_edits {} {
+    follow_edits
+}
+
+# Places the new cells and routes the changed nets, globally and in detail
+proc hook_route_edits {} {
+    follow_edits -detailed
+    global_route -end_incremental
 }
 
 # =============================================================================
 # Routed repair
 # =============================================================================
 
-# Skew of the routed trees, then setup, hold, slew and antennas on extracted
-# wires, each round routed and kept only where it gains
+# Setup, hold, slew and antennas on extracted wires, each round routed and
+# kept only where it gains
 proc hook_routed_repair {} {
-    global report_dir setup_margin hold_margin clock_skew_limit PLATFORM_DIR
+    global report_dir setup_margin hold_margin PLATFORM_DIR
     set extraction [list -ext_model_file $PLATFORM_DIR/rcx_patterns.rules]
-
-    # Routing spreads the trees' arrivals further than the tree builder's
-    # estimate, so the routed trees are evened out first
-    repair_clock_tree -max_skew $clock_skew_limit -extract_args $extraction
-
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args $extraction
     detailed_route -check_only -output_drc $report_dir/detail_route_drc_final.rpt

@@ -13,34 +13,23 @@ unset_case_analysis [get_ports scan_en]
 # Trees for clk and pclk
 # =============================================================================
 
-# The SRAM clock pins are sinks of the clk tree beside the registers, so the
-# macros are clocked with the staging flops that take their read data
+# The trees are built above the leaves that scan stitching placed: the clock
+# gates and their copies, and the leaf buffers of free flops and SRAM clock
+# pins. These are held while the trees are built, since the tree builder
+# would otherwise balance by shrinking them.
+set held {}
+foreach inst [$block getInsts] {
+    if {[regexp {__s?dlclkp_\d+$} [[$inst getMaster] getName]] || [string match clk_leaf_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    {*}[flow_hook cts_options]
+    -clk_nets {clk pclk} {*}[flow_hook cts_options]
+foreach inst $held { $inst setDoNotTouch 0 }
 detailed_placement
-
-# =============================================================================
-# Scan chains through the leaves
-# =============================================================================
-
-# The chains are stitched again through whole leaves of the built trees, so
-# that most scan links join two flops of one leaf net, whose clocks arrive
-# together
-source flow/scan_chains.tcl
-set flops [scan_flops]
-foreach root {clk pclk} {
-    set by_leaf [dict create]
-    foreach flop [dict get $flops $root] {
-        dict lappend by_leaf [[[$flop findITerm CLK] getNet] getName] $flop
-    }
-    set found($root) [lmap {leaf members} $by_leaf {
-        set driver [driver_of [[[lindex $members 0] findITerm CLK] getNet]]
-        list {*}[centre [expr {[$driver getTypeName] eq "dbITerm" ? [$driver getInst] : [lindex $members 0]}]] $members
-    }]
-}
-stitch [chain_order $found(clk) $found(pclk)] $report_dir/scan_chains.txt
 
 # =============================================================================
 # Constraints again, after the tree

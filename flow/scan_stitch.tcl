@@ -7,36 +7,104 @@ source flow/load.tcl
 source flow/scan_chains.tcl
 
 # =============================================================================
-# Chains
+# Clock leaves and chains
 # =============================================================================
 
-# The flops of each clock gate, and the free flops of each clock, are split
-# by place into clusters of the tree builder's leaf size, so that the chains
-# run through whole clusters. The tree stage stitches them again through the
-# leaves that it built.
+# The flops of each clock gate are split by place into clusters, and the gate
+# is copied once for each cluster and placed amid it, so that no tree is built
+# behind a gate and every gated flop hangs on a gate beside it. Free flops of
+# clk get a leaf buffer a cluster, and each SRAM clock pin one of its own. The
+# clk tree is built above these leaves, and the chains run through whole
+# leaves, so that most scan links join two flops whose clocks arrive together.
 proc clock_gate {flop} {
     set source [source_of [[$flop findITerm CLK] getNet] 0]
     if {$source ne "" && [$source getTypeName] eq "dbITerm" &&
         [regexp {__s?dlclkp_\d+$} [[[$source getInst] getMaster] getName]]} {
-        return [[$source getInst] getName]
+        return [$source getInst]
     }
     return ""
 }
 
-set flops [scan_flops]
-foreach root {clk pclk} {
-    set by_gate [dict create]
-    foreach flop [dict get $flops $root] {
-        dict lappend by_gate [clock_gate $flop] [list $flop {*}[centre $flop]]
-    }
-    set found($root) {}
-    dict for {gate members} $by_gate {
-        foreach cluster [clusters $members $cts_cluster_size [dbu $cts_cluster_diameter]] {
-            lappend found($root) [list {*}[mean_place $cluster] [lmap item $cluster { lindex $item 0 }]]
-        }
+proc new_clock_net {name} {
+    global block
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc hang {cluster net} {
+    foreach item $cluster {
+        set clock [[lindex $item 0] findITerm CLK]
+        $clock disconnect
+        $clock connect $net
     }
 }
+
+proc place_cell {inst place} {
+    $inst setLocation {*}$place
+    $inst setPlacementStatus PLACED
+}
+
+set flops [scan_flops]
+set span [dbu $clock_leaf_span]
+set clock_port_net [[$block findBTerm clk] getNet]
+set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
+set copies 0
+set buffers 0
+
+# clk leaves
+set by_gate [dict create]
+foreach flop [dict get $flops clk] {
+    dict lappend by_gate [clock_gate $flop] [list $flop {*}[centre $flop]]
+}
+set found(clk) {}
+dict for {gate members} $by_gate {
+    set index 0
+    foreach cluster [clusters $members $clock_leaf_cluster $span] {
+        set place [mean_place $cluster]
+        if {$gate eq ""} {
+            set leaf [odb::dbInst_create $block $leaf_master "clk_leaf_$buffers"]
+            [$leaf findITerm A] connect $clock_port_net
+            [$leaf findITerm X] connect [new_clock_net "clk_leaf_$buffers"]
+            hang $cluster [[$leaf findITerm X] getNet]
+            incr buffers
+        } elseif {$index == 0} {
+            set leaf $gate
+        } else {
+            set leaf [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$index"]
+            foreach pin {CLK GATE SCE} {
+                set net [[$gate findITerm $pin] getNet]
+                if {$net ne "NULL"} { [$leaf findITerm $pin] connect $net }
+            }
+            [$leaf findITerm GCLK] connect [new_clock_net "[[[$gate findITerm GCLK] getNet] getName]_$index"]
+            hang $cluster [[$leaf findITerm GCLK] getNet]
+            incr copies
+        }
+        place_cell $leaf $place
+        lappend found(clk) [list {*}$place [lmap item $cluster { lindex $item 0 }]]
+        incr index
+    }
+}
+foreach iterm [$clock_port_net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    set leaf [odb::dbInst_create $block $leaf_master "clk_leaf_$buffers"]
+    [$leaf findITerm A] connect $clock_port_net
+    set net [new_clock_net "clk_leaf_$buffers"]
+    [$leaf findITerm X] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    lassign [$iterm getAvgXY] found_pin x y
+    place_cell $leaf [list $x $y]
+    incr buffers
+}
+puts "clock leaves: [expr {[dict size $by_gate] - 1 + $copies}] gates, $copies of them copies, $buffers buffers"
+
+# pclk, whose tree the builder makes, by the same cluster size
+set found(pclk) [lmap cluster [clusters [lmap flop [dict get $flops pclk] { list $flop {*}[centre $flop] }] $clock_leaf_cluster $span] {
+    list {*}[mean_place $cluster] [lmap item $cluster { lindex $item 0 }]
+}]
 stitch [chain_order $found(clk) $found(pclk)] $report_dir/scan_chains.txt
+global_connect
 
 # =============================================================================
 # scan_en buffer tree

@@ -88,6 +88,12 @@ set scan_lane_width      120.0
 # Clock tree
 # =============================================================================
 
+# Leaves: a copy of a clock gate, or a leaf buffer, for each cluster of at
+# most this many flops within this span (width and height together, um)
+set clock_leaf_cluster   16
+set clock_leaf_span      150.0
+set clock_leaf_buffer    sky130_fd_sc_hd__clkbuf_4
+
 set cts_root_buffer      sky130_fd_sc_hd__clkbuf_16
 set cts_buffers          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_cluster_size     24
@@ -95,6 +101,10 @@ set cts_cluster_diameter 100
 
 # Skew bound of the routed clk tree over its flops and SRAM clock pins
 set clock_skew_limit     0.25
+
+# Delay cell for early leaves of the routed tree, and its delay at ss
+set clock_delay_cell     sky130_fd_sc_hd__clkbuf_1
+set clock_delay          0.24
 
 # Slew and load limits keep this share in hand, in percent, since sign-off
 # extracts the slow corner with larger capacitance than the flow's rules

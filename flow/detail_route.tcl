@@ -59,7 +59,7 @@ dict for {leaf arrival} $arrivals {
     set input [$leaf findITerm [expr {[$leaf findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
     for {set need [expr {$latest - $arrival}]} {$need >= $clock_delay} {set need [expr {$need - $clock_delay}]} {
         set cell [odb::dbInst_create $block $delay_master "clk_delay_$added"]
-        set net [odb::dbNet_create $block "clk_delay_$added"]
+        set net [odb::dbNet_create $block "clk_delay_net_$added"]
         $net setSigType CLOCK
         set source [$input getNet]
         $input disconnect

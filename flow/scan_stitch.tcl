@@ -65,7 +65,7 @@ dict for {gate members} $by_gate {
         if {$gate eq ""} {
             set leaf [odb::dbInst_create $block $leaf_master "clk_leaf_$buffers"]
             [$leaf findITerm A] connect $clock_port_net
-            [$leaf findITerm X] connect [new_clock_net "clk_leaf_$buffers"]
+            [$leaf findITerm X] connect [new_clock_net "clk_leaf_net_$buffers"]
             hang $cluster [[$leaf findITerm X] getNet]
             incr buffers
         } elseif {$index == 0} {
@@ -89,7 +89,7 @@ foreach iterm [$clock_port_net getITerms] {
     if {![[[$iterm getInst] getMaster] isBlock]} continue
     set leaf [odb::dbInst_create $block $leaf_master "clk_leaf_$buffers"]
     [$leaf findITerm A] connect $clock_port_net
-    set net [new_clock_net "clk_leaf_$buffers"]
+    set net [new_clock_net "clk_leaf_net_$buffers"]
     [$leaf findITerm X] connect $net
     $iterm disconnect
     $iterm connect $net

@@ -174,11 +174,26 @@ $(FINAL_PICTURE): $(FINAL_PICTURE).inputs | $(FLOW_DIR)/final.odb
 	    > $(FLOW_DIR)/logs/final_picture.log 2>&1
 	@test -s $@ || { echo "picture: no image written"; exit 1; }
 
+CLOCK_PICTURE  := $(FLOW_DIR)/final_clock.png
+
+$(CLOCK_PICTURE).inputs: FORCE | $(FLOW_DIR)/final.odb
+	$(call stamp,$(FLOW_DIR)/final.def flow/picture.tcl)
+
+$(CLOCK_PICTURE): $(CLOCK_PICTURE).inputs | $(FLOW_DIR)/final.odb
+	@rm -f $@
+	KIT_DIR=$(KIT_DIR) PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(abspath $@) PICTURE_ROUTES=1 PICTURE_CLOCK=1 \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
+	    > $(FLOW_DIR)/logs/clock_picture.log 2>&1
+	@test -s $@ || { echo "picture: no image written"; exit 1; }
+
 # The README's pictures, scaled down by ImageMagick (Debian package imagemagick)
 runs/placed.png: $(PICTURE)
 	convert $< -resize 900x -colors 64 $@
 
 runs/final.png: $(FINAL_PICTURE)
+	convert $< -resize 900x -colors 64 $@
+
+runs/clock_tree.png: $(CLOCK_PICTURE)
 	convert $< -resize 900x -colors 64 $@
 
 check-floorplan: $(FLOW_DIR)/6_detail_place.odb

@@ -24,6 +24,13 @@ proc draw {} {
     gui::set_display_controls "Nets/*" visible true
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
+    if {[info exists ::env(PICTURE_CLOCK)] && $::env(PICTURE_CLOCK)} {
+        gui::set_display_controls "Nets/*" visible false
+        gui::set_display_controls "Nets/Clock" visible true
+        gui::set_display_controls "Instances/*" visible false
+        gui::set_display_controls "Instances/Macro" visible true
+        gui::set_display_controls "Instances/StdCells/Clock tree/*" visible true
+    }
     save_image -width 2400 $::env(PICTURE_PNG)
 }
 gui::show draw false

@@ -125,7 +125,7 @@ the pictures, KLayout merges the GDS, Verilator runs the bench and Debian's
 |---|---|
 | `doc/` | specification, ports and registers, review table, verification, rebank record, integration notes |
 | `rtl/` | SystemVerilog, one module a file |
-| `model/` | reference model and the generator of `tests/cases/` |
+| `model/` | reference model and the generator of the bench cases in `tests/cases/` |
 | `tb/` | self-checking bench and the quiet SRAM model |
 | `tests/` | model tests, generated cases, the hand-off checks' small cases (`cases/abstract`, `cases/readback`), the four-state check, scan shift, netlist bench, own checks' bad inputs |
 | `constraints/` | SDC for the func and shift modes |

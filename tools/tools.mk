@@ -117,12 +117,12 @@ scan-shift:
 # =============================================================================
 
 # CHECK_SPEF names each corner's SPEF, with % for ss, tt or ff where there is
-# one a corner. The flow writes one extraction at the nominal rules, which
-# then serves all three. Set it empty for a placed design, whose wires are
-# estimated from the placement.
+# one a corner. The flow writes one a corner, extracted with the kit's rules
+# as sign-off extracts that corner. Set it empty for a placed design, whose
+# wires are estimated from the placement.
 CHECK_DIR      = $(BUILD)/checks
 CHECK_DEF     ?= $(FLOW_DIR)/final.def
-CHECK_SPEF    ?= $(FLOW_DIR)/final.spef
+CHECK_SPEF    ?= $(FLOW_DIR)/final_%.spef
 CHECK_ENV      = KIT_DIR=$(KIT_DIR) SDC=$(SDC_FUNC) THREADS=$(THREADS) CHECK_DEF=$(CHECK_DEF)
 
 .PHONY: clock-sinks ir-report

@@ -536,11 +536,12 @@ those feeds: at most 3% of the rail, with 3.5 mW added for each macro.
 
 The SRAM clock pins are balanced with the staging flops that capture their
 read data. Clock gates sit ahead of the staging lines, the lane pipeline, the
-hold and the fill buffers. The skew of the ``clk`` tree over all its flops
-and SRAM clock pins is held to 0.28 ns (3% of the period) at each corner, and
-that of ``pclk`` to 0.75 ns. The port budgets count from the mean clock
-arrival at the flops, so the tree's insertion delay (4.7 ns at ss) does not
-shorten them.
+hold and the fill buffers. In the layout each gate is copied to the clusters
+of flops it drives, so that the gates are the leaves of the tree. The skew
+of the ``clk`` tree over all its flops and SRAM clock pins is held to
+0.28 ns (3% of the period) at each corner, and that of ``pclk`` to 0.75 ns.
+The port budgets count from the mean clock arrival at the flops, so the
+tree's insertion delay (about 4.5 ns at ss) does not shorten them.
 
 7.5 Frozen outline and RTL
 --------------------------

@@ -23,10 +23,11 @@ detailed_route -output_drc $report_dir/detail_route_drc.rpt \
 flow_hook routed_clock
 
 # Leaves of clk that still come early get a delay cell on their clock input,
-# timed on extracted wires. These are lightly loaded gate copies and leaf
+# timed at ss on wires extracted with the kit's maximum rules, as sign-off
+# extracts that corner. These are lightly loaded gate copies and leaf
 # buffers, which the tree builder left up to 0.34 ns ahead of the latest
-# leaf at ss. Only a leaf that is earlier than the cell's delay gets one, so
-# that none ends later than the latest.
+# leaf. Only a leaf that is earlier than the cell's delay gets one, so that
+# none ends later than the latest.
 proc leaf_arrival {pin} {
     tee -quiet -variable text [list report_arrival -scene $::setup_corner -digits 4 $pin]
     if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} { return "" }
@@ -34,7 +35,7 @@ proc leaf_arrival {pin} {
 }
 
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 write_spef $flow_dir/9_clock.spef
 read_spef $flow_dir/9_clock.spef
 

@@ -37,8 +37,13 @@ save_stage final
 write_verilog $flow_dir/final.v
 write_sdc $flow_dir/final.sdc
 
-# Parasitics at the platform's nominal extraction rules, for the hand-off
-# and the flow's own checks; sign-off extracts each corner itself
+# Parasitics at the platform's nominal extraction rules, and at the kit's
+# rules of each corner as sign-off extracts them (maximum at ss, minimum at
+# ff), for the flow's own checks
 extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
 write_spef $flow_dir/final.spef
+foreach {corner rules} {ss max tt nom ff min} {
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+    write_spef $flow_dir/final_$corner.spef
+}
 report_design_area > $report_dir/final_area.rpt

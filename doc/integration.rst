@@ -20,8 +20,8 @@ of the specification and of the port description (MCI Motion-Compensated
 Interpolator: Ports).
 
 Figures measured on the layout name the run that gave them, from the table
-of runs. Run R3 is the whole sign-off of the layout that ``make gds`` builds,
-and run H1 is ``make handoff-check`` at commit ``886f437`` on that same
+of runs. Run R4 is the whole sign-off of the layout that ``make gds`` builds
+at commit ``91ebf9d``, and run H2 is ``make handoff-check`` on that same
 layout. When the layout changes, both are run again and the tables below
 renewed.
 
@@ -59,7 +59,7 @@ met5 strap end of its own net, the obstructions cover every routing-layer
 shape of the GDS and each model has the abstract's pins. ``make
 handoff-check`` times each model in a wrapper top and the block flat at the
 same corner and extraction, and fails where an arc differs by more than
-15 ps. In run H1 the arcs agreed within 11.5 ps at ss, 7.0 ps at tt and 5.4
+15 ps. In run H2 the arcs agreed within 8.0 ps at ss, 7.0 ps at tt and 4.9
 ps at ff.
 
 3. Outline and pins
@@ -70,11 +70,11 @@ The outline is the frozen one of the specification, section 7.5, a die of
 the lower left corner.
 
 Every signal pin is a single rectangle at the die edge, as the following
-table gives from the abstract of run H1. Positions run along the edge, x on
+table gives from the abstract of run H2. Positions run along the edge, x on
 the north and south edges and y on the west and east edges, and name the
 pins' centres.
 
-.. table:: Signal pins by edge and layer (run H1)
+.. table:: Signal pins by edge and layer (run H2)
 
    ===================================================== ===== ====== ====== ================== ===============
    Ports                                                 Edge  Layer  Bits   Position (um)      Pin (um)
@@ -108,11 +108,11 @@ timing arc, as the AXI4 rules of section 7.1 explain.
 The block has one supply, VDD at 1.8 V, and its ground VSS. Its grid has
 met1 rails, met4 straps and horizontal met5 straps that run over the whole
 width. The supply pins are the met5 straps' ends at the west and east edges,
-as the following table gives from run H1. The chip's grid must join every
+as the following table gives from run H2. The chip's grid must join every
 strap end on both edges in met5, since the drop below is computed with each
 end fed.
 
-.. table:: Supply pins (run H1)
+.. table:: Supply pins (run H2)
 
    ======= ====== ========= ============================ =====================================
    Net     Layer  Straps    Strap centres, y (um)        Pins at each strap end (um)
@@ -159,20 +159,25 @@ is given in the following table, without derates. The mean is what the port
 budgets count from, so the chip's registers that talk to the block are to be
 clocked that much after the block's clock pin.
 
-.. table:: Clock insertion at the registers in ns, least / mean / greatest (run H1)
+.. table:: Clock insertion at the registers in ns, least / mean / greatest (run H2)
 
    ======= ========= ======================= ======================= =======================
    Clock   Sinks     ss, maximum RC          tt, nominal RC          ff, minimum RC
    ======= ========= ======================= ======================= =======================
-   clk     16,510    4.659 / 4.843 / 5.062   2.532 / 2.650 / 2.780   1.675 / 1.756 / 1.839
-   pclk    191       1.032 / 1.041 / 1.072   0.577 / 0.586 / 0.602   0.389 / 0.395 / 0.405
+   clk     16,510    4.365 / 4.488 / 4.633   2.358 / 2.434 / 2.517   1.543 / 1.601 / 1.664
+   pclk    191       1.021 / 1.039 / 1.097   0.576 / 0.587 / 0.617   0.392 / 0.399 / 0.415
    ======= ========= ======================= ======================= =======================
 
+These figures leave out the driving cell that the block's own constraints
+put on the clock ports. With it, as the block's checks time the clocks, the
+clk insertion at ss is 4.501 to 4.769 ns (run R4, ``make clock-sinks``).
+
 The sinks are the flops. The 28 SRAM clock pins lie within the flops' range
-(run R3, ``make clock-sinks``). The clk tree's skew over flops and SRAM pins
-is 0.402 ns at ss, 0.234 ns at tt and 0.186 ns at ff (run R3, ``make
-clock-sinks``), and misses the project's own 0.28 ns target at ss, which
-stands as an open item.
+(run R4, ``make clock-sinks``). The clk tree's skew over flops and SRAM pins
+is 0.267 ns at ss, 0.159 ns at tt and 0.120 ns at ff on each corner's
+extraction (run R4, ``make clock-sinks``), within the 0.28 ns target. The
+tree's leaves are copies of the clock gates and leaf buffers placed amid
+their flops (run T1).
 
 5.2 Port budgets
 ----------------
@@ -199,21 +204,21 @@ Through the models, with the chip's registers clocked at the mean insertion,
 the budgets leave the least slack below. Late slack is setup at an input and
 the latest output, early slack is hold.
 
-.. table:: Least slack on the budgets through the models in ns, late / early (run H1)
+.. table:: Least slack on the budgets through the models in ns, late / early (run H2)
 
    ============================ ================= ================= =================
    Ports                        ss                tt                ff
    ============================ ================= ================= =================
-   AXI inputs                   +0.484 / +1.002   +2.303 / +0.466   +3.078 / +0.273
-   AXI outputs                  +1.392 / +1.278   +2.854 / +0.616   +3.447 / +0.378
-   Vector inputs                +2.984 / +0.908   +4.195 / +0.469   +4.610 / +0.271
-   ``vec_ready``                +2.092 / +2.215   +3.664 / +1.140   +4.272 / +0.725
-   ``m_axis_tready``            +0.822 / +0.963   +2.802 / +0.471   +3.609 / +0.280
-   Stream outputs               +2.821 / +0.667   +3.825 / +0.315   +4.227 / +0.180
-   APB inputs                   +7.611 / +0.835   +10.874 / +0.396  +12.165 / +0.223
-   APB outputs, ``irq``         +11.791 / +0.935  +13.006 / +0.440  +13.465 / +0.263
-   ``scan_in[14:0]``            +1.730 / +0.868   +3.008 / +0.456   +3.529 / +0.268
-   ``scan_in[15]``              +12.489 / +1.206  +13.334 / +0.611  +13.685 / +0.379
+   AXI inputs                   +0.702 / +0.796   +2.538 / +0.377   +3.261 / +0.233
+   AXI outputs                  +1.362 / +1.424   +2.825 / +0.716   +3.421 / +0.444
+   Vector inputs                +2.820 / +0.905   +4.111 / +0.457   +4.574 / +0.272
+   ``vec_ready``                +2.039 / +2.316   +3.597 / +1.235   +4.230 / +0.785
+   ``m_axis_tready``            +0.708 / +1.053   +2.737 / +0.489   +3.555 / +0.291
+   Stream outputs               +2.799 / +0.703   +3.824 / +0.334   +4.225 / +0.196
+   APB inputs                   +7.592 / +0.741   +10.853 / +0.348  +12.191 / +0.191
+   APB outputs, ``irq``         +11.169 / +0.961  +12.687 / +0.452  +13.279 / +0.269
+   ``scan_in[14:0]``            +1.522 / +0.815   +2.930 / +0.411   +3.495 / +0.257
+   ``scan_in[15]``              +12.521 / +1.186  +13.353 / +0.608  +13.691 / +0.367
    ============================ ================= ================= =================
 
 Sign-off counts the same budgets from a reference register's derated clock
@@ -331,14 +336,14 @@ section 5.
 ============
 
 Every flop is a scan flop on one of 16 chains, which run from ``scan_in[n]``
-to ``scan_out[n]`` as the following table gives for the layout of run R3.
+to ``scan_out[n]`` as the following table gives for the layout of run R4.
 
-.. table:: Scan chains (run R3, build/flow/reports/scan_chains.txt)
+.. table:: Scan chains (run R4, build/flow/reports/scan_chains.txt)
 
    ========== ======= ==================================
    Chains     Clock   Flops
    ========== ======= ==================================
-   0 to 14    clk     1,100 or 1,101 each, 16,510 in all
+   0 to 14    clk     1,092 to 1,112 each, 16,510 in all
    15         pclk    191
    ========== ======= ==================================
 
@@ -358,7 +363,7 @@ chain of the final netlist at its length (run R3, ``make scan-shift``).
 - The SRAM views are typical only. Paths inside the block through the SRAMs
   are timed at ss and ff on that view with a 10 % derate, so the block's own
   slack at those corners is an estimate. No boundary arc of the models
-  passes through an SRAM (run H1).
+  passes through an SRAM (run H2).
 - The abstract was read back by the layout tool and its models timed in a
   wrapper, but no chip top was placed, routed, extracted or checked for DRC
   and LVS against it.

@@ -40,9 +40,9 @@ expect "netlist as stitched" 0 "^SCAN PASS$" "$run" "$netlist" "$chains"
 # Chain 3 cut in the middle
 # =============================================================================
 
-# Walk back from the last flop of chain 3 through the buffers on its scan
-# path, halfway along the chain, and feed that flop from the first flop of
-# chain 4 instead.
+# Walk back from the last flop of chain 3 through the buffers and inverter
+# pairs on its scan path, halfway along the chain, and feed that flop from
+# the first flop of chain 4 instead.
 python3 - "$netlist" "$chains" "$work/cut.v" <<'EOF'
 import re
 import sys
@@ -58,7 +58,7 @@ for line in open(report):
 lines = open(netlist).read().split("\n")
 start = re.compile(r"^\s*(sky130_fd_sc_hd__\w+)\s+\\?(\S+)\s*\(")
 pin = re.compile(r"\.(\w+)\(\s*\\?([^()]*?)\s*\)")
-buffer = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)")
+buffer = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf|inv|clkinv)")
 
 cells = {}
 driver = {}
@@ -76,8 +76,8 @@ while index < len(lines):
     cells[name] = (cell, first, pins)
     if "SCD" in pins and "Q" in pins:
         driver[pins["Q"]] = name
-    elif buffer.search(cell) and "X" in pins:
-        driver[pins["X"]] = name
+    elif buffer.search(cell) and ("X" in pins or "Y" in pins):
+        driver[pins.get("X", pins.get("Y"))] = name
     index += 1
 
 length, _, flop = rows[3]

@@ -95,9 +95,11 @@ set scan_lane_width      120.0
 # =============================================================================
 
 # Leaves: a copy of a clock gate, or a leaf buffer, for each cluster of at
-# most this many flops within this span (width and height together, um)
-set clock_leaf_cluster   16
-set clock_leaf_span      150.0
+# most this many flops within this span (width and height together, um).
+# Sign-off holds the clock pins' slew to 150 ps at tt, and an sdlclkp_4 or
+# clkbuf_4 meets that with 0.035 pF, about eight flops and their wire.
+set clock_leaf_cluster   8
+set clock_leaf_span      60.0
 set clock_leaf_buffer    sky130_fd_sc_hd__clkbuf_4
 
 set cts_root_buffer      sky130_fd_sc_hd__clkbuf_16

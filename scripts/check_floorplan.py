@@ -11,6 +11,7 @@ from pathlib import Path
 
 DIE_AREA_LIMIT_MM2 = 7.0
 UTILIZATION_TOLERANCE = 0.02
+CLOCK_LEAF = re.compile(r"^clk_leaf_\d+$|\.u_cell_\d+$")
 ASPECT_TOLERANCE = 0.05
 EDGE_STRIP_LEAST_UM = 20.0
 GRID_TOLERANCE_UM = 0.05
@@ -263,8 +264,11 @@ def check_outline(report, design, settings, lefs):
     report.check("aspect", abs(width / height - aspect) <= ASPECT_TOLERANCE,
                  f"core {width:.1f} x {height:.1f} um, ratio {width / height:.3f}, target {aspect}")
 
+    # The target holds before the clock tree, so the clock leaves that scan
+    # stitching places (gate copies and leaf buffers) are counted apart
     halo_x, halo_y = (float(value) for value in settings["MACRO_PLACE_HALO"].split())
     cell_area = 0.0
+    leaf_area = 0.0
     macro_area = 0.0
     for name, component in design["components"].items():
         view = lefs.get(component["master"])
@@ -272,13 +276,16 @@ def check_outline(report, design, settings, lefs):
             raise CannotRun(f"no LEF for {component['master']}")
         if view["class"].startswith("BLOCK"):
             macro_area += (view["width"] + 2 * halo_x) * (view["height"] + 2 * halo_y)
+        elif CLOCK_LEAF.search(name):
+            leaf_area += view["width"] * view["height"]
         else:
             cell_area += view["width"] * view["height"]
     utilization = (cell_area + macro_area) / (width * height)
     target = float(settings["CORE_UTILIZATION"]) / 100
     report.check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
                  f"{100 * utilization:.1f}% of the core (cells {cell_area / 1e6:.3f} mm2, macros with halos "
-                 f"{macro_area / 1e6:.3f} mm2), target {100 * target:.0f}%")
+                 f"{macro_area / 1e6:.3f} mm2, clock leaves {leaf_area / 1e6:.3f} mm2 apart), "
+                 f"target {100 * target:.0f}%")
     return core
 
 

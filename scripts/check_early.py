@@ -9,6 +9,7 @@ import sys
 
 VERDICT = "PARTIAL"
 MODE_CHECKS = ("sdc", "constrained")
+EARLY_CHECKS = ("sdc", "constrained", "exceptions", "placement")
 
 
 class CannotRun(Exception):
@@ -34,10 +35,18 @@ def judge(report, modes):
     if verdict != VERDICT:
         failures.append(f"verdict {verdict}, {VERDICT} wanted")
 
+    # The lock is compared only where the locked files lie beside the
+    # project, and the report marks it n/a elsewhere. The checks that an
+    # early run is for must all have passed.
     for name, check in sorted(report["checks"].items()):
         status = check.get("status") if isinstance(check, dict) else None
+        if status == "n/a" and name == "lock":
+            continue
         if status != "pass":
             failures.append(f"check {name}: {status}")
+    for name in EARLY_CHECKS:
+        if name not in report["checks"]:
+            failures.append(f"check {name} did not run")
 
     # Items of the timing checks carry their mode after a slash
     for name in MODE_CHECKS:

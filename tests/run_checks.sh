@@ -127,6 +127,16 @@ expect "failed check in a PARTIAL report" 1 "FAIL check lock: fail" early "$work
 
 expect "missing early report" 1 "FAIL cannot run" early "$work/none.json"
 
+python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); r["checks"]["lock"]["status"] = "n/a"; json.dump(r, open(sys.argv[2], "w"))' \
+    $report "$work/early_nolock.json"
+expect "lock not applicable" 0 "check_early: PASS" early "$work/early_nolock.json"
+python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); del r["checks"]["placement"]; json.dump(r, open(sys.argv[2], "w"))' \
+    $report "$work/early_noplace.json"
+expect "placement check missing" 1 "FAIL check placement did not run" early "$work/early_noplace.json"
+python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); r["checks"]["sdc"]["status"] = "n/a"; json.dump(r, open(sys.argv[2], "w"))' \
+    $report "$work/early_nosdc.json"
+expect "sdc not applicable" 1 "FAIL check sdc: n/a" early "$work/early_nosdc.json"
+
 # =============================================================================
 # Four-state reset check
 # =============================================================================

@@ -21,7 +21,7 @@ Interpolator: Ports).
 
 Figures measured on the layout name the run that gave them, from the table
 of runs. Run R4 is the whole sign-off of the layout that ``make gds`` builds
-at commit ``91ebf9d``, and run H2 is ``make handoff-check`` on that same
+at commit ``2c5b41e``, and run H2 is ``make handoff-check`` on that same
 layout. When the layout changes, both are run again and the tables below
 renewed.
 
@@ -59,7 +59,7 @@ met5 strap end of its own net, the obstructions cover every routing-layer
 shape of the GDS and each model has the abstract's pins. ``make
 handoff-check`` times each model in a wrapper top and the block flat at the
 same corner and extraction, and fails where an arc differs by more than
-15 ps. In run H2 the arcs agreed within 8.0 ps at ss, 7.0 ps at tt and 4.9
+15 ps. In run H2 the arcs agreed within 10.0 ps at ss, 5.4 ps at tt and 4.8
 ps at ff.
 
 3. Outline and pins
@@ -137,9 +137,9 @@ strap ends comes on top of it.
    Figure                       Value                         Source
    ============================ ============================= ========================
    Sign-off, worst rail         13.7 mV, 0.76 %               R3, sign-off check ir
-   Own check, VDD at tt         25.9 mV, 1.44 %               R3, ``make ir-report``
-   Own check, VSS at tt         19.8 mV, 1.10 %               R3, ``make ir-report``
-   Own check, power taken       195.6 mW cells, 49.0 mW SRAM  R3, ``make ir-report``
+   Own check, VDD at tt         25.8 mV, 1.43 %               R4, ``make ir-report``
+   Own check, VSS at tt         19.9 mV, 1.11 %               R4, ``make ir-report``
+   Own check, power taken       225.5 mW cells, 49.0 mW SRAM  R4, ``make ir-report``
    ============================ ============================= ========================
 
 The own check takes every strap end as an ideal source and an activity of
@@ -164,20 +164,21 @@ clocked that much after the block's clock pin.
    ======= ========= ======================= ======================= =======================
    Clock   Sinks     ss, maximum RC          tt, nominal RC          ff, minimum RC
    ======= ========= ======================= ======================= =======================
-   clk     16,510    4.365 / 4.488 / 4.633   2.358 / 2.434 / 2.517   1.543 / 1.601 / 1.664
-   pclk    191       1.021 / 1.039 / 1.097   0.576 / 0.587 / 0.617   0.392 / 0.399 / 0.415
+   clk     16,510    3.516 / 3.672 / 3.832   1.912 / 2.007 / 2.086   1.260 / 1.327 / 1.376
+   pclk    191       1.214 / 1.243 / 1.305   0.674 / 0.693 / 0.734   0.454 / 0.466 / 0.493
    ======= ========= ======================= ======================= =======================
 
 These figures leave out the driving cell that the block's own constraints
 put on the clock ports. With it, as the block's checks time the clocks, the
-clk insertion at ss is 4.501 to 4.769 ns (run R4, ``make clock-sinks``).
+clk insertion at ss is 3.644 to 3.959 ns (run R4, ``make clock-sinks``).
 
 The sinks are the flops. The 28 SRAM clock pins lie within the flops' range
 (run R4, ``make clock-sinks``). The clk tree's skew over flops and SRAM pins
-is 0.267 ns at ss, 0.159 ns at tt and 0.120 ns at ff on each corner's
-extraction (run R4, ``make clock-sinks``), within the 0.28 ns target. The
-tree's leaves are copies of the clock gates and leaf buffers placed amid
-their flops (run T1).
+is 0.315 ns at ss, 0.174 ns at tt and 0.117 ns at ff on each corner's
+extraction (run R4, ``make clock-sinks``). It meets the project's own
+0.28 ns target at tt and ff and misses it at ss, which stands as an open
+item. The tree's leaves are copies of the clock gates and leaf buffers
+placed amid their flops (run T1).
 
 5.2 Port budgets
 ----------------
@@ -209,16 +210,16 @@ the latest output, early slack is hold.
    ============================ ================= ================= =================
    Ports                        ss                tt                ff
    ============================ ================= ================= =================
-   AXI inputs                   +0.702 / +0.796   +2.538 / +0.377   +3.261 / +0.233
-   AXI outputs                  +1.362 / +1.424   +2.825 / +0.716   +3.421 / +0.444
-   Vector inputs                +2.820 / +0.905   +4.111 / +0.457   +4.574 / +0.272
-   ``vec_ready``                +2.039 / +2.316   +3.597 / +1.235   +4.230 / +0.785
-   ``m_axis_tready``            +0.708 / +1.053   +2.737 / +0.489   +3.555 / +0.291
-   Stream outputs               +2.799 / +0.703   +3.824 / +0.334   +4.225 / +0.196
-   APB inputs                   +7.592 / +0.741   +10.853 / +0.348  +12.191 / +0.191
-   APB outputs, ``irq``         +11.169 / +0.961  +12.687 / +0.452  +13.279 / +0.269
-   ``scan_in[14:0]``            +1.522 / +0.815   +2.930 / +0.411   +3.495 / +0.257
-   ``scan_in[15]``              +12.521 / +1.186  +13.353 / +0.608  +13.691 / +0.367
+   AXI inputs                   +1.058 / +0.821   +2.657 / +0.417   +3.328 / +0.244
+   AXI outputs                  +1.396 / +1.365   +2.853 / +0.679   +3.436 / +0.426
+   Vector inputs                +3.004 / +0.858   +4.203 / +0.440   +4.631 / +0.268
+   ``vec_ready``                +2.221 / +2.216   +3.725 / +1.157   +4.303 / +0.743
+   ``m_axis_tready``            +0.782 / +1.033   +2.858 / +0.464   +3.631 / +0.267
+   Stream outputs               +2.905 / +0.902   +3.865 / +0.456   +4.251 / +0.278
+   APB inputs                   +7.213 / +0.803   +10.727 / +0.373  +12.124 / +0.203
+   APB outputs, ``irq``         +11.123 / +0.955  +12.663 / +0.455  +13.266 / +0.272
+   ``scan_in[14:0]``            +1.333 / +0.808   +2.810 / +0.414   +3.398 / +0.254
+   ``scan_in[15]``              +12.397 / +1.269  +13.297 / +0.632  +13.664 / +0.395
    ============================ ================= ================= =================
 
 Sign-off counts the same budgets from a reference register's derated clock
@@ -343,7 +344,7 @@ to ``scan_out[n]`` as the following table gives for the layout of run R4.
    ========== ======= ==================================
    Chains     Clock   Flops
    ========== ======= ==================================
-   0 to 14    clk     1,092 to 1,112 each, 16,510 in all
+   0 to 14    clk     1,094 to 1,107 each, 16,510 in all
    15         pclk    191
    ========== ======= ==================================
 

@@ -100,9 +100,9 @@ for the file in the design column.
    ================ ============================================= ============================================= ==========
    Column           Command                                       Design                                        Commit
    ================ ============================================= ============================================= ==========
-   RTL              ``run_netlist_bench.sh --rtl``                RTL files of design.json                      3c134cb
+   RTL              ``run_netlist_bench.sh --rtl``                RTL files of design.json                      2c5b41e
    Placed netlist   ``run_netlist_bench.sh NETLIST``              build/flow/6_detail_place.v (sha256 735ff2b7) 3c134cb
-   Final netlist    ``run_netlist_bench.sh NETLIST``              build/flow/final.v (sha256 25bc1856)          227b27f
+   Final netlist    ``run_netlist_bench.sh NETLIST``              build/flow/final.v (sha256 06e243fb)          2c5b41e
    ================ ============================================= ============================================= ==========
 
 The next table gives block_cycles, then the least and greatest LATENCY, for
@@ -129,9 +129,15 @@ cycles and section 4.5 a block every 18 cycles.
    workload         4      none, vx 5 to 11, vy 1 to 7   0, 16, 40, 64, 75  18.00 29..29 18.00 29..29 18.00 29..29
    ================ ====== ============================= ================== ============ ============ ============
 
-Every beat of every frame matched the expected stream, and the placed
-netlist agrees with the RTL in every figure. The RTL runs took 3 s after a
-build of 42 s. The placed netlist's took 158 s after a build of 273 s.
+Every beat of every frame matched the expected stream, and the placed and
+final netlists agree with the RTL in every figure. The RTL and final columns
+come from ``make netlist-bench`` inside ``make signoff`` of run R4, on a
+clean clone at commit ``2c5b41e``, the release's layout. The RTL runs took
+3 s after a build of 49 s, and the final netlist's build took 418 s. The
+placed column is of the placed netlist before the clock tree redesign of
+run T1. That redesign copied clock gates and added clock buffers, and the
+sign-off equivalence check of run R4 proved the final netlist equal to the
+RTL.
 
 4. Open items
 =============

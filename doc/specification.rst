@@ -497,6 +497,12 @@ die, with a 10 um margin, 3194.9 x 2005.6 um (6.41 mm2). Six banks in a row
 take 2878.7 um of that width, which leaves five channels of 46.9 um and end
 strips of 30.4 um, above the 40 um and 20 um that routing needs.
 
+The requirements give the block as about 80,000 instances with fourteen
+256x32 macros. With four pixel lanes, the top of the accepted range, it
+synthesizes to 47,483 cells with the macros and places as 65,000 to 72,000
+cells once scan, the clock trees and repair are in. The 80,000 was an
+estimate, and the block is neither padded toward it nor cut.
+
 7.2 Macro placement
 -------------------
 

@@ -10,7 +10,7 @@ Run H2: hand-off views of the kept clock tree
 =========
 
 ``make handoff-check`` (4 threads) ran again on the layout that ``make gds``
-builds at commit ``91ebf9d``, the layout of run R4, with the clock tree of
+builds at commit ``2c5b41e``, the layout of run R4, with the clock tree of
 run T1. The abstract check ends in ``ABSTRACT PASS`` and the read-back in
 ``READBACK PASS``. Method, views and checks are those of run H1, and the
 pins and supply pins are unchanged from it, since the outline and the pin
@@ -26,13 +26,13 @@ after.
    ============================== ======================= =======================
    Figure                         Run H1                  Run H2
    ============================== ======================= =======================
-   Largest arc difference, ss     11.5 ps                 8.0 ps
-   Largest arc difference, tt     7.0 ps                  7.0 ps
-   Largest arc difference, ff     5.4 ps                  4.9 ps
-   clk insertion, ss (max RC)     4.659 / 4.843 / 5.062   4.365 / 4.488 / 4.633
-   clk insertion, tt (nominal)    2.532 / 2.650 / 2.780   2.358 / 2.434 / 2.517
-   clk insertion, ff (min RC)     1.675 / 1.756 / 1.839   1.543 / 1.601 / 1.664
-   Least AXI input budget slack   +0.484 ns at ss         +0.702 ns at ss
+   Largest arc difference, ss     11.5 ps                 10.0 ps
+   Largest arc difference, tt     7.0 ps                  5.4 ps
+   Largest arc difference, ff     5.4 ps                  4.8 ps
+   clk insertion, ss (max RC)     4.659 / 4.843 / 5.062   3.516 / 3.672 / 3.832
+   clk insertion, tt (nominal)    2.532 / 2.650 / 2.780   1.912 / 2.007 / 2.086
+   clk insertion, ff (min RC)     1.675 / 1.756 / 1.839   1.260 / 1.327 / 1.376
+   Least AXI input budget slack   +0.484 ns at ss         +1.058 ns at ss
    ============================== ======================= =======================
 
 Insertion is given as least / mean / greatest in ns. The budget slack of

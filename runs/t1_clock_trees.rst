@@ -12,36 +12,38 @@ Run T1: clock tree designs and scan order for hold
 The clk tree of run R3 was read stage by stage, and three tree designs were
 built from the placed database of the same flow and judged after the tree,
 before repair, then the best ones through routing. The third design was
-kept: every clock gate is copied to clusters of at most 16 flops and placed
-amid them, free flops and SRAM clock pins get leaf buffers of their own, the
-tree builder balances the tree above these leaves, and leaves that still
-come early after routing get one delay cell. The scan chains run through
-whole leaves, and hold is no longer repaired at global route.
+kept: every clock gate is copied to clusters of at most eight flops within
+60 um and placed amid them, free flops and SRAM clock pins get leaf buffers
+of their own, the tree builder balances the tree above these leaves, and
+leaves that still come early after routing get one delay cell. The scan
+chains run through whole leaves, and hold is no longer repaired at global
+route. The skew target is met at tt and ff, and missed at ss by 0.035 ns.
 
 Arrivals below are at each register and SRAM clock pin, midway between the
 early and late arrival, as ``make clock-sinks`` takes them. The first table
 times both final layouts on each corner's own extraction (the kit's maximum
 rules at ss, nominal at tt, minimum at ff): run R3's with the SPEF files of
 its sign-off run, the kept design's with those of its finish stage
-(``make clock-sinks``, commit ``91ebf9d``).
+(``make clock-sinks``, commit ``2c5b41e``, the layout of run R4).
 
 .. table:: Tree figures before and after, final layouts
 
    ============================== ============== ============== ==============
    Figure                         Run R3         Kept design    Note
    ============================== ============== ============== ==============
-   Clock gates                    57             1,973          copies at leaves
-   Leaf buffers (own)             none           336            28 for SRAM pins
-   Tree buffers (builder)         3,436          601
-   Delay cells on routed leaves   none           298            clkbuf_1
-   Levels to a register           12 to 17       9 to 13
-   Insertion, ss                  4.902 - 5.413  4.501 - 4.769  0.64 ns earlier
-   Insertion, tt                  2.681 - 3.005  2.430 - 2.589
-   Insertion, ff                  1.775 - 1.980  1.591 - 1.711
-   Skew, ss                       0.511          0.267          target 0.28
-   Skew, tt                       0.324          0.159
-   Skew, ff                       0.206          0.120
-   Hold buffers, final            11,593         1,174          target 3,000
+   Clock gates                    57             4,783          copies at leaves
+   Leaf buffers (own)             none           564            28 for SRAM pins
+   Tree buffers (builder)         3,436          353
+   Delay cells on routed leaves   none           927            clkbuf_1
+   Levels to a register           12 to 17       8 to 12
+   Insertion, ss                  4.902 - 5.413  3.644 - 3.959  1.45 ns earlier
+   Insertion, tt                  2.681 - 3.005  1.979 - 2.152
+   Insertion, ff                  1.775 - 1.980  1.303 - 1.420
+   Skew, ss                       0.511          0.315          target 0.28
+   Skew, tt                       0.324          0.174
+   Skew, ff                       0.206          0.117
+   Clock-pin slew, tt, worst      below 150 ps   115 ps         sign-off limit 150
+   Hold buffers, final            11,593         1,324          target 3,000
    ============================== ============== ============== ==============
 
 Run R3's skew read 0.402 ns at ss on the flow's single nominal extraction,
@@ -51,7 +53,7 @@ each corner's extraction.
 
 The trials of section 3 were judged on the tree stage's database with
 placement estimates ("tree"), and the routed ones on the final database
-with the flow's nominal extraction ("routed, nominal").
+with the flow's nominal extraction ("routed, nominal") unless marked.
 
 2. Reading the tree of run R3
 =============================
@@ -123,26 +125,42 @@ delay cell's own delay depends on the slew and load around it.
 Design 3 keeps design 2's leaves and the builder's balance above them. The
 leaves are held while the builder runs, since it otherwise shrank 221 gate
 copies to ``sdlclkp_1`` to balance, which slowed their edges to 0.73 ns. It
-was first run with the leaves padded at the tree stage: routed, the skew
-came to 0.62 ns at ss (nominal), since the padding was timed on placement
-estimates that routing moved by 0.14 ns on average with 0.05 ns of spread.
-Without that padding, the routed tree had 0.336 ns of skew (nominal), and
-only five leaves lay more than 0.28 ns ahead of the latest, all gate copies
-and leaf buffers with one to four flops. One ``clkbuf_1`` (0.24 ns at ss)
-on each leaf that is earlier than that delay, placed and routed on the
-routed design, brought the skew to 0.254 ns with 53 cells on the nominal
-extraction, but 0.322 ns on the maximum rules. The early leaves are
-therefore found on the maximum rules, which took 298 cells and gave the
-figures of section 1.
+was first run with leaves of 16 flops within 150 um and padded at the tree
+stage: routed, the skew came to 0.62 ns at ss (nominal), since the padding
+was timed on placement estimates that routing moved by 0.14 ns on average
+with 0.05 ns of spread. Without that padding the routed tree had 0.336 ns
+(nominal), and only five leaves lay more than 0.28 ns ahead of the latest,
+all with one to four flops. One ``clkbuf_1`` (0.24 ns at ss) on each leaf
+that is earlier than that delay, placed and routed on the routed design,
+gave 0.254 ns on the nominal extraction and, once the early leaves were
+found on the maximum rules (298 cells), 0.267 ns at ss, 0.159 at tt and
+0.120 at ff on each corner's extraction.
+
+The whole sign-off of that layout failed its clocks check, though:
+
+::
+
+   FAIL  clocks       14 of 16 items passed, 979 s
+         fail slew/func/tt_025C_1v80: 230.04 ps (at most 150), u_conditioner.step_column[4]$_DFFE_PP0P_/CLK; 4350 of 16701 pins over
+
+An ``sdlclkp_4``, the strongest gate of the kit, meets 150 ps at tt with
+0.035 pF, about eight flops and their wire, so the leaves were cut to eight
+flops within 60 um. That gives the figures of section 1: 115 ps of slew at
+worst, 1.45 ns less insertion at ss than run R3, and 0.315 ns of skew at ss
+after 927 delay cells. The smaller leaves came out of the tree up to 0.39 ns
+apart at ss, and the 0.24 ns delay cell cannot level the leaves that lie
+less than its delay ahead. Padding every leaf that lay two thirds of the
+delay ahead (3,351 cells) made it worse, 0.394 ns, since so many edits moved
+the routes and loads of the tree above them.
 
 4. Scan order and hold
 ======================
 
 The chains are stitched through whole leaves: the leaves are taken in
 columns of equal flop count by their place, in serpentine order within a
-column, and the flops of a leaf one after another, so that 14,343 of the
-16,685 links between flops join two flops of one leaf (86 %). Chain lengths are
-1,092 to 1,112 flops on clk (191 on pclk). Hold repair at global route was dropped,
+column, and the flops of a leaf one after another, so that 11,315 of the
+16,685 links between flops join two flops of one leaf (68 %, with leaves of
+eight). Chain lengths are 1,094 to 1,107 flops on clk (191 on pclk). Hold repair at global route was dropped,
 for the reason in section 2.
 
 .. table:: Hold buffers by step
@@ -150,10 +168,10 @@ for the reason in section 2.
    ======================== =========== ======================== ===============
    Step                     Run R3      Builder tree, new order  Run T1 kept
    ======================== =========== ======================== ===============
-   Tree stage               2,504       833                      343
-   Global route             5,542 [1]   19                       6
-   Routed repair            the rest    4,963                    825
-   Total at the end         11,593      5,815                    1,174
+   Tree stage               2,504       833                      185
+   Global route             5,542 [1]   19                       42
+   Routed repair            the rest    4,963                    1,139
+   Total at the end         11,593      5,815                    1,324
    ======================== =========== ======================== ===============
 
 [1] The largest single pass of the run, for 1,247 endpoints. The logs of run
@@ -181,4 +199,8 @@ in its rules. The margin of 0.08 ns was therefore kept, and
 ===========
 
 The aim of 3 ns of insertion at ss was not reached, for the reason in
-section 2. The tree was not re-balanced after the routed hold repair.
+section 2: the kept tree reaches its flops 3.64 to 3.96 ns after the pin on
+the maximum rules. The skew target is missed at ss by 0.035 ns and stays
+open in ``signoff/pending``. Leaf drivers sized to their load, which would
+level the leaves in finer steps than a delay cell, were not tried. The tree
+was not re-balanced after the routed hold repair.

@@ -151,20 +151,22 @@ ir-report:
 # Equivalence of the flow's last netlist with the RTL
 # =============================================================================
 
-# The scan outputs leave both sides, and scan_en and scan_mode are held at 0
-# by the job, so the chains and the reset bypass drop out of the comparison
+# Two proofs in a row: the synthesized netlist against the RTL, then the
+# final netlist against the synthesized one, register by register. One proof
+# of the final netlist against the RTL with free registers ran out of its
+# 30 minutes once the clock gates were copied to the leaves, where the pair
+# took under a minute. The scan outputs leave both sides, and scan_en and
+# scan_mode are held at 0, so the chains and the reset bypass drop out.
 EQUIV_FINAL_DIR = $(realpath $(BUILD))/flow/equiv
 
 .PHONY: equiv-final
 
-equiv-final: $(FLOW_DIR)/final.odb $(NETLIST)
+equiv-final: $(FLOW_DIR)/final.odb equiv-synth
 	rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
-	$(SYNTH_TOOL) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(KIT_LIBERTY)) --remove-port scan_out \
-	    --findings $(EQUIV_FINAL_DIR)/in/ref.found -o $(EQUIV_FINAL_DIR)/in/ref.v $(DESIGN_FILES) \
-	    > $(EQUIV_FINAL_DIR)/ref.log 2>&1
+	$(PYTHON) scripts/remove_ports.py $(NETLIST) --top $(DESIGN_TOP) --port scan_out \
+	    > $(EQUIV_FINAL_DIR)/in/synth.v
 	$(PYTHON) scripts/remove_ports.py $(FLOW_DIR)/final.v --top $(DESIGN_TOP) --port scan_out \
 	    > $(EQUIV_FINAL_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_FINAL_DIR)/in/stages
-	tools/eqcheck_job.sh $(DESIGN_TOP) $(KIT_DIR)/liberty_ss_100C_1v60.list > $(EQUIV_FINAL_DIR)/job.yaml
+	tools/eqcheck_netlists_job.sh $(DESIGN_TOP) $(KIT_DIR)/liberty_ss_100C_1v60.list > $(EQUIV_FINAL_DIR)/job.yaml
 	cd $(EQUIV_FINAL_DIR) && $(RUN_EQUIV) job.yaml > equiv.log 2>&1; \
 	    status=$$?; tail -2 equiv.log; exit $$status

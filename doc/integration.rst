@@ -131,20 +131,21 @@ Static drop is judged against 3 % of the rail (54 mV), with 3.5 mW added for
 each SRAM, as the following table gives. The chip's own grid drop up to the
 strap ends comes on top of it.
 
-.. table:: Static IR drop of the block (run R3)
+.. table:: Static IR drop of the block (run R4)
 
    ============================ ============================= ========================
    Figure                       Value                         Source
    ============================ ============================= ========================
-   Sign-off, worst rail         13.7 mV, 0.76 %               R3, sign-off check ir
+   Sign-off, worst rail         15.5 mV, 0.86 %               R4, sign-off check ir
    Own check, VDD at tt         25.8 mV, 1.43 %               R4, ``make ir-report``
    Own check, VSS at tt         19.9 mV, 1.11 %               R4, ``make ir-report``
    Own check, power taken       225.5 mW cells, 49.0 mW SRAM  R4, ``make ir-report``
    ============================ ============================= ========================
 
 The own check takes every strap end as an ideal source and an activity of
-0.1. On the sign-off workload the block takes 232.0 mW at tt, of which
-106.8 mW is in the SRAMs (run R3). Power at ss and ff was not measured.
+0.1. On the sign-off workload the block takes 262.0 mW at tt, of which
+106.8 mW is in the SRAMs and 58.5 mW in the clock network (run R4). Power
+at ss and ff was not measured.
 
 5. Clocks and timing
 ====================
@@ -223,8 +224,9 @@ the latest output, early slack is hold.
    ============================ ================= ================= =================
 
 Sign-off counts the same budgets from a reference register's derated clock
-arrival and drives the inputs with a ``sky130_fd_sc_hd__buf_4``, and reads
-less, +0.183 ns for the AXI inputs at ss (run R3).
+arrival and drives the inputs with a ``sky130_fd_sc_hd__buf_4``. Its worst
+setup at ss, +0.459 ns, is a register path, so every port path has at least
+that much slack there (run R4).
 
 5.3 Using the models
 --------------------
@@ -297,7 +299,7 @@ The 128 beats per 144 cycles are 3.0 GB/s at 106 MHz. With 48 bursts in
 flight the fetch would keep the rate up to 106 cycles of memory latency.
 The block rate is stated and measured up to 75 cycles, with 18.00 cycles a
 block at memory latencies of 0 to 75 cycles on the RTL and on the final
-netlist (run R3, ``make netlist-bench``).
+netlist (run R4, ``make netlist-bench``).
 
 7.2 Vector link
 ---------------
@@ -324,7 +326,7 @@ The latency from a block's first read address latched by the banks to its
 first beat valid on ``m_axis_tdata`` is exactly 29 cycles for every block,
 phase and vector (specification, section 4.4), and the chip's line-delay
 matching depends on it. It read 29 to 29 in every frame on the RTL and the
-final netlist (run R3, ``make netlist-bench``).
+final netlist (run R4, ``make netlist-bench``).
 
 7.4 APB port
 ------------
@@ -354,7 +356,7 @@ every flop from its chain and opens the clock gates. Both clocks run at
 25 MHz (40 ns) and both resets are held high. In func both ports are held at 0, ``scan_in`` is
 timed with the AXI port's budget so that each chain's first flop keeps its
 checks, and ``scan_out`` is a false path. A pattern shifts through each
-chain of the final netlist at its length (run R3, ``make scan-shift``).
+chain of the final netlist at its length (run R4, ``make scan-shift``).
 
 9. Not checked
 ==============

@@ -139,7 +139,29 @@ run T1. That redesign copied clock gates and added clock buffers, and the
 sign-off equivalence check of run R4 proved the final netlist equal to the
 RTL.
 
-4. Open items
+4. Timing through the banks
+===========================
+
+The banks' timing views are typical only, and sign-off derates their cells
+by 10 % at every corner, so the figures below are estimates. They are the
+worst slack of each kind of path through the banks in mode func, from the
+sign-off timing reports of run R4 (layout of commit ``2c5b41e``).
+
+.. table:: Worst slack through the banks, ns (estimates)
+
+   ==================================== ========= ========= =========
+   Path                                 ss        tt        ff
+   ==================================== ========= ========= =========
+   Setup into the bank input pins       +4.641    +6.693    +7.576
+   Setup, read data to staging flops    +2.049    +2.886    +3.245
+   Hold into the bank input pins        +0.440    +0.223    +0.145
+   Hold, read data to staging flops     +4.582    +4.804    +4.903
+   ==================================== ========= ========= =========
+
+The read data path is the half-cycle path from the banks' falling-edge read
+to the staging flops (specification section 4.3).
+
+5. Open items
 =============
 
 * Verilator shows a UDP flop's new output to behavioural code at the clock

@@ -192,8 +192,12 @@ read better than sign-off by 0.010 ns at the median and 0.060 ns at the
 0.105 ns at most. Timed with the kit's minimum rules, as sign-off does at
 ff, the flow still read up to 0.076 ns better (0.055 ns at the 99th
 percentile), so the difference lies in the extraction itself and not only
-in its rules. The margin of 0.08 ns was therefore kept, and
-``flow/settings.tcl`` gives this reason beside it.
+in its rules. On the kept design's layout (run R4) the differences fell to
+0.011 ns at the median, 0.034 ns at the 99th percentile and 0.056 ns at
+most, and sign-off's worst hold at ff was +0.125 ns against the flow's
++0.126 ns. The margin of 0.08 ns was kept, since the largest difference
+measured on either layout exceeds it, and ``flow/settings.tcl`` gives the
+reason beside it.
 
 6. Not done
 ===========

@@ -13,41 +13,62 @@ one flat block on sky130hd with a 106 MHz core clock and a 40 MHz APB clock.
 ![Routed layout](runs/final.png)
 
 The design is routed at full size, with scan chains, clock trees and clean
-detailed routing, and merged to GDS. The whole sign-off run R3 ends in **SIGNOFF PASS**; the only open item is the project's own clock skew target at ss (`signoff/pending`). The RTL and the outline are
-frozen (specification section 7.5): any later RTL change needs a reason from a
-report, a review finding or a failing test.
+detailed routing, and merged to GDS. `make signoff` from a clean checkout
+(run R4, commit `2c5b41e`) ends in **SIGNOFF PASS**. Of the project's own
+checks in that run, the clock skew check failed at ss, 0.315 ns against its
+0.28 ns target, which `signoff/pending` lists after the three tree designs
+of run T1. The floorplan check failed too, on a count of its own that took
+the clock tree's leaves for start cells; corrected, it passes on the same
+layout (`runs/r4_signoff.rst`). The design is therefore not signed off by
+the project's own measure, though the sign-off command passes. The RTL and
+the outline are frozen (specification section 7.5): any later RTL change
+needs a reason from a report, a review finding or a failing test.
+
+The clock tree below shows the clock nets and cells of the final layout:
+copies of the clock gates and leaf buffers amid their flops, and the tree
+above them (run T1).
+
+![Clock tree](runs/clock_tree.png)
 
 ## Targets and results
 
 The table gives each target of the specification with the figure measured
 and the run that made it (records under `runs/`, table in `runs/runs.rst`).
-Layout and sign-off figures come from run R3, the whole sign-off of the
-layout that `make gds` builds at commit `227b27f`; its report excerpt is
-`runs/r3_signoff.txt` and its record row `runs/signoff.csv`.
+Layout and sign-off figures come from run R4, `make signoff
+SIGNOFF_ARGS=--record` on a clean clone at commit `2c5b41e`; its report
+excerpt is `runs/r4_signoff.txt` and its record row `runs/signoff.csv`.
+Figures that rest on the SRAMs' typical-only timing view are estimates and
+are marked so.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 106 MHz (9.433 ns), setup at ss, tt, ff | setup +0.183 ns at ss, +2.140 at tt, +2.951 at ff (func) | R3 |
-| APB clock | 40 MHz, asynchronous | met in both modes, crossings listed and checked | R3 |
-| Hold | 50 ps uncertainty, every corner and mode | +0.085 ns at ff, +0.109 at tt, +0.229 at ss (func and shift) | R3 |
-| Scan shift | 25 MHz shift, 16 chains | setup +17.28 ns, hold +0.085 ns; every chain shifts at its length | R3, `make scan-shift` |
-| Block rate | at most 18 cycles a block | 18.00 on the RTL and the final netlist, memory latency 0 to 75 | R3 bench, `make netlist-bench` |
-| Pixel rate | at least 297 Mpix/s | 376.9 Mpix/s (64 x 106 / 18.00) | R3 |
-| Latency | exactly 29 cycles | 29..29 in every frame, RTL and final netlist | R3 bench, `make netlist-bench` |
-| Cells | at most 160,000 synthesized | 47,483 (14 macros included); 72,072 placed without fill and taps | R3 |
-| Outline | about 1.6:1, under 7 mm2 | die 3194.92 x 2005.60 um, 6.408 mm2, core ratio 1.60 | R3, `make check-floorplan` |
-| Start utilization | 58%, macros and halos counted | 57.97% (floorplan), 56.5% placed at sign-off | P1, R3 |
-| Signal layers | met1 to met4, met5 for power | 4.38 m of wire on met1 to met4, none on met5 | R3 |
-| Routing | no router violation, antennas repaired | 0 router violations, 0 antenna violations | R3 |
-| DRC, LVS | clean | 0 markers (sky130A_mr deck), LVS clean | R3 |
-| Static IR drop | within 3% per rail, 3.5 mW per macro | 0.76% (13.7 mV) at sign-off; own check VDD 1.44%, VSS 1.10% | R3, `make ir-report` |
-| Clock tree | SRAM pins with their staging flops; skew 0.28 ns | SRAM pins within the flops' range; skew 0.402 ns at ss (listed open), 0.234 at tt, 0.186 at ff | R3, `make clock-sinks` |
-| Power | recorded | 232.0 mW on the sign-off workload at tt, 106.8 mW of it in the macros | R3 |
-| Bench | every run passes on the RTL and the final netlist | 12 of 12 on the RTL, all 12 again on the final netlist (gatesim) | R3 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | R3 |
-| Mutants | 26 of 30 and 14 of 20 caught | 100% and 95% caught, 1 survivor of 50 (listed in `doc/verification.rst`) | R3 |
-| Equivalence | final netlist equals the RTL | proved (`make equiv-final`) and passed at sign-off (equiv, rtl) | R3 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed | R3 |
+| Core clock | 106 MHz (9.433 ns), setup at ss, tt, ff | setup +0.459 ns at ss, +2.505 at tt, +3.225 at ff (func, registers and ports) | R4 |
+| APB clock | 40 MHz, asynchronous | met in both modes, crossings listed and checked | R4 |
+| Hold | 50 ps uncertainty, every corner and mode | +0.541 ns at ss, +0.241 at tt, +0.125 at ff (registers and ports, func and shift) | R4 |
+| Paths through the SRAMs | met at ss, tt, ff | estimates: setup into the SRAM pins +4.641 ns at ss and +7.576 at ff, half-cycle read path +2.049 at ss and +3.245 at ff, hold into the SRAM pins +0.440 at ss, +0.223 at tt and +0.145 at ff | R4 |
+| Scan shift | 25 MHz shift, 16 chains | setup +17.33 ns at ss (an SRAM read path, estimate), hold as func; every chain shifts at its length | R4, `make scan-shift` |
+| Block rate | at most 18 cycles a block | 18.00 on the RTL and the final netlist, memory latency 0 to 75 | R4, `make netlist-bench` |
+| Pixel rate | at least 297 Mpix/s | 376.9 Mpix/s (64 x 106 / 18.00) | R4 |
+| Latency | exactly 29 cycles | 29..29 in every frame, RTL and final netlist | R4, `make netlist-bench` |
+| Size | about 80,000 instances and fourteen 256x32 macros | 47,483 synthesized cells with the 14 macros; 65,420 placed cells without fill and taps. Four lanes are the top of the accepted range, and the planned count was an estimate; nothing is padded (specification, section 7.1) | S1, R4 |
+| Outline | frozen die 3194.92 x 2005.60 um, under 7 mm2 | die 6,407,731.6 um2, core ratio 1.60, goal die_area_um2 met | R4, `make check-floorplan` |
+| Start utilization | 58%, macros and halos counted | 57.97% at the floorplan, 57.3% placed at sign-off | R4 |
+| Signal layers | met1 to met4, met5 for power | 4.54 m of wire on met1 to met4, none on met5 | R4 |
+| Routing | no router violation, antennas repaired | 0 router violations, 0 antenna violations, no global-routing edge beyond its tracks | R4 |
+| DRC, LVS | clean | 0 markers (sky130A_mr deck), LVS clean | R4 |
+| Static IR drop | within 3% per rail, 3.5 mW per macro | 0.86% (15.5 mV) at sign-off; own check VDD 1.43%, VSS 1.11% | R4, `make ir-report` |
+| Clock tree | SRAM pins with their staging flops; skew 0.28 ns | SRAM pins within the flops' range; skew 0.315 ns at ss (listed open), 0.174 at tt, 0.117 at ff; insertion 3.64 to 3.96 ns at ss; clock-pin slew 115 ps at tt | R4, T1, `make clock-sinks` |
+| Hold repair | fewer than 3,000 hold buffers | 1,324 (11,593 in run R3) | T1, R4 |
+| Power | recorded | 262.0 mW on the sign-off workload at tt, 106.8 mW of it in the macros and 58.5 mW in the clock network (R3: 232.0 and 28.4) | R4 |
+| Bench | every run passes on the RTL and the final netlist | 12 of 12 on the RTL, all 12 again on the final netlist (gatesim) | R4 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | R4 |
+| Mutants | 26 of 30 and 14 of 20 caught | 100% and 95% caught, 1 survivor of 50 (listed in `doc/verification.rst`) | R4 |
+| Equivalence | final netlist equals the RTL | proved (`make equiv-final`) and passed at sign-off (equiv, rtl) | R4 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed | R4 |
+
+The synthesized count is that of every synthesis of the frozen RTL. The placed count fell from run R3's 72,072 to 65,420: 4,726
+gate copies, 564 leaf buffers and 927 delay cells came in, and 10,269 hold
+buffers and 3,083 of the tree builder's buffers went out.
 
 ## Use
 
@@ -113,7 +134,7 @@ resets and the interfaces, with the run behind each figure, and
 
 The project needs the `signoff` command, which is the sign-off of record; only
 its SIGNOFF PASS signs the design off. `signoff run signoff/mci.toml` runs it
-whole (61 minutes in run R3, most of it in the DRC deck); what it does not pass
+whole (71 minutes in run R4, most of it in the DRC deck); what it does not pass
 stands in `signoff/pending`. Synthesis, layout, four-state simulation and
 equivalence run on the tools that `tools/README.rst` names; OpenROAD draws
 the pictures, KLayout merges the GDS, Verilator runs the bench and Debian's

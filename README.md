@@ -24,6 +24,17 @@ the project's own measure, though the sign-off command passes. The RTL and
 the outline are frozen (specification section 7.5): any later RTL change
 needs a reason from a report, a review finding or a failing test.
 
+## Release 1.0
+
+Release 1.0 is the layout of commit `2c5b41e`, signed off by the sign-off
+command in run R4 and released with the records of the commit tagged
+`v1.0`. Closed: function, timing in both modes at ss, tt and ff, the
+outline and die area goal, routing, DRC, LVS, IR drop, hold repair, the
+hand-off views and their read-back. Open: the project's own clk skew
+target at ss (0.315 ns against 0.28 ns, cause in run T1), for which the
+release run @RELEASE@. Chip integration takes the views of `make handoff`
+and the rules of `doc/integration.rst`.
+
 The clock tree below shows the clock nets and cells of the final layout:
 copies of the clock gates and leaf buffers amid their flops, and the tree
 above them (run T1).
@@ -88,7 +99,8 @@ The early sign-off (`make signoff-early`) runs `signoff run --early` on
 `build/flow/6_detail_place.def`, which judges the lock, the constraints and
 the taps in the func and shift modes. Its best verdict is SIGNOFF PARTIAL,
 and CI fails on any other verdict or when either mode was not judged. From
-a clean clone `make ci` took 28 min 37 s on this machine, about 4 minutes of
+a clean clone `make ci` took 38.5 minutes on this machine at commit
+`1fb3605`, with a whole sign-off run going on beside it, about 4 minutes of
 it in the early sign-off.
 
 The whole sign-off is `make signoff`. It builds the design to GDS, then runs
@@ -119,7 +131,7 @@ that `signoff/pending` lists fails `make clock-skew`, and with it
 | `make scan-shift` | a pattern through each of the 16 chains of the final netlist |
 | `make clock-sinks`, `make ir-report` | clock skew and insertion delay at each corner, static drop of each rail |
 | `make xcheck` | four-state check of the control outputs around each reset |
-| `make equiv-synth`, `make equiv-final` | synthesized and final netlist against the RTL |
+| `make equiv-synth`, `make equiv-final` | synthesized netlist against the RTL, then the final netlist against the synthesized one |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
 | `make test-checks` | the project's own checks on good and broken inputs |
 | `make signoff-early` | lock, constraints and taps of the placed design in both modes, verdict SIGNOFF PARTIAL |

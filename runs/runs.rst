@@ -29,6 +29,7 @@ hand-off run compares the timing models with flat timing of the block.
    T1    t1_clock_trees          GDS (trials)   +0.18 [1] 0.00     +0.13   none      not run 6.41 mm2 die      leaf tree kept, ss skew 0.315
    R4    r4_signoff              GDS, sign-off  +0.459    0.00     +0.125  none      0       6.41 mm2 die      SIGNOFF PASS, ss skew open
    H2    h2_handoff              hand-off views                                                                arcs within 10.0 ps of flat
+   V1    v1_release.txt          release run    +0.459    0.00     +0.125  none      0       6.41 mm2 die      SIGNOFF PASS with --release
    ===== ======================= ============== ========= ======== ======= ========= ======= ================= ============================
 
 [1] The flow's own slack of the kept design at ss and ff (``make gate``), not

@@ -32,7 +32,7 @@ command in run R4 and released with the records of the commit tagged
 outline and die area goal, routing, DRC, LVS, IR drop, hold repair, the
 hand-off views and their read-back. Open: the project's own clk skew
 target at ss (0.315 ns against 0.28 ns, cause in run T1), for which the
-release run @RELEASE@. Chip integration takes the views of `make handoff`
+release run is no bar, since the sign-off command does not judge it: `signoff run --release` on the clean clone of run R4 ended in SIGNOFF PASS with 29 checks, the record check among them (run V1, `runs/v1_release.txt`, 65 minutes). Chip integration takes the views of `make handoff`
 and the rules of `doc/integration.rst`.
 
 The clock tree below shows the clock nets and cells of the final layout:

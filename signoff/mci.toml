@@ -15,6 +15,15 @@ def   = "build/flow/final.def"
 gds   = "build/flow/final.gds"
 
 # ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# Total power of release 1.1 on the sign-off workload at tt
+[[goal]]
+figure = "power_mw"
+max    = 240.0
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 

@@ -209,11 +209,13 @@ test-checks: $(FLOW_DIR)/6_detail_place.odb $(FLOW_DIR)/reports/gate_shift.log
 # =============================================================================
 
 # GDS with its pins drawn, abstract LEF, a Liberty model and a SPEF a corner
-# from that corner's own extraction, netlist, and the SDC of each mode
+# from that corner's own extraction, shift models at ss and ff on the same
+# SPEF, netlist, and the SDC of each mode
 HANDOFF_DIR    := $(BUILD)/handoff
 HANDOFF_WORK   := $(HANDOFF_DIR)/work
 READBACK_DIR   := $(HANDOFF_DIR)/readback
 HANDOFF_ENV     = KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_MODELS := $(addprefix $(HANDOFF_DIR)/,mci_ss.lib mci_tt.lib mci_ff.lib mci_shift_ss.lib mci_shift_ff.lib)
 
 .PHONY: handoff handoff-check
 
@@ -231,14 +233,16 @@ handoff: $(FLOW_DIR)/final.gds
 	        $(RUN_PNR) flow/handoff.tcl > $(HANDOFF_WORK)/handoff_$$corner.log 2>&1 \
 	        || { tail -20 $(HANDOFF_WORK)/handoff_$$corner.log; exit 1; }; \
 	done
-	$(HANDOFF_ENV) HANDOFF_CORNER=tt HANDOFF_MODE=shift HANDOFF_SDC=$(HANDOFF_WORK)/mci_shift.sdc \
-	    $(RUN_PNR) flow/handoff.tcl > $(HANDOFF_WORK)/handoff_shift.log 2>&1 \
-	    || { tail -20 $(HANDOFF_WORK)/handoff_shift.log; exit 1; }
+	for corner in ss tt ff; do \
+	    $(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_MODE=shift HANDOFF_SDC=$(HANDOFF_WORK)/mci_shift.sdc \
+	        $(RUN_PNR) flow/handoff.tcl > $(HANDOFF_WORK)/handoff_shift_$$corner.log 2>&1 \
+	        || { tail -20 $(HANDOFF_WORK)/handoff_shift_$$corner.log; exit 1; }; \
+	done
 	$(PYTHON_EXE) scripts/handoff_gds.py --gds $(FLOW_DIR)/final.gds --tech $(GDS_TECH) --out $(HANDOFF_DIR)/mci.gds
 	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/mci.v
 	$(PYTHON_EXE) scripts/check_abstract.py --lef $(HANDOFF_DIR)/mci.lef --gds $(HANDOFF_DIR)/mci.gds \
 	    --def $(FLOW_DIR)/final.def --tech $(GDS_TECH) --lef-list $(KIT_DIR)/lef.list \
-	    --liberty $(addprefix $(HANDOFF_DIR)/mci_,$(addsuffix .lib,ss tt ff)) > $(HANDOFF_WORK)/abstract.txt; \
+	    --liberty $(HANDOFF_MODELS) > $(HANDOFF_WORK)/abstract.txt; \
 	    status=$$?; grep -E "^(FAIL|ABSTRACT)" $(HANDOFF_WORK)/abstract.txt | tail -20; exit $$status
 	ls $(HANDOFF_DIR)
 

@@ -46,12 +46,15 @@ read_db $flow_dir/final.odb
 # Parasitics
 # =============================================================================
 
+# The shift sessions read the SPEF that the func session of their corner
+# wrote, so both modes' models rest on one extraction
 set spef $out_dir/mci_$corner.spef
 if {$mode eq "func"} {
     set rules [dict get $corner_views $corner rules]
     extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
     write_spef $spef
 }
+if {![file exists $spef]} { error "$spef is missing, the func session of $corner writes it" }
 
 # =============================================================================
 # Constraints
@@ -69,8 +72,12 @@ read_spef $spef
 # Views
 # =============================================================================
 
+# Shift models are written at ss and ff only, which is what the chip's scan
+# setup and hold checks need
 if {$mode eq "func"} {
     write_timing_model -library_name mci_$corner $out_dir/mci_$corner.lib
+} elseif {$corner in {ss ff}} {
+    write_timing_model -library_name mci_shift_$corner $out_dir/mci_shift_$corner.lib
 }
 
 # The top routes nothing across the block, so every layer that the block

@@ -246,19 +246,24 @@ handoff: $(FLOW_DIR)/final.gds
 	    status=$$?; grep -E "^(FAIL|ABSTRACT)" $(HANDOFF_WORK)/abstract.txt | tail -20; exit $$status
 	ls $(HANDOFF_DIR)
 
-# Each corner's model in a wrapper top, against flat timing of the block on
-# that corner's extraction
+# Each model in a wrapper top, against flat timing of the block in the same
+# mode on that corner's extraction
+READBACK_RUNS  := func:ss func:tt func:ff shift:ss shift:ff
+
 handoff-check: handoff
 	rm -rf $(READBACK_DIR) && mkdir -p $(READBACK_DIR)
-	for corner in ss tt ff; do \
+	for run in $(READBACK_RUNS); do \
+	    mode=$${run%:*}; corner=$${run#*:}; \
 	    for side in block model; do \
-	        $(HANDOFF_ENV) HANDOFF_CORNER=$$corner READBACK_SIDE=$$side READBACK_DIR=$(READBACK_DIR) \
-	        HANDOFF_SDC=$(HANDOFF_WORK)/mci_func.sdc $(RUN_PNR) flow/readback.tcl \
-	            > $(READBACK_DIR)/$${side}_$$corner.log 2>&1 \
-	            || { tail -20 $(READBACK_DIR)/$${side}_$$corner.log; exit 1; }; \
+	        log=$(READBACK_DIR)/$${side}_$${mode}_$$corner.log; \
+	        $(HANDOFF_ENV) HANDOFF_CORNER=$$corner READBACK_MODE=$$mode READBACK_SIDE=$$side \
+	        READBACK_DIR=$(READBACK_DIR) HANDOFF_SDC=$(HANDOFF_WORK)/mci_$$mode.sdc \
+	            $(RUN_PNR) flow/readback.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    done; \
 	done
 	$(PYTHON) scripts/compare_readback.py --readback $(READBACK_DIR) --views $(HANDOFF_DIR) \
+	    --corners $(patsubst func:%,%,$(filter func:%,$(READBACK_RUNS))) \
+	    --shift-corners $(patsubst shift:%,%,$(filter shift:%,$(READBACK_RUNS))) \
 	    --csv $(READBACK_DIR)/arcs.csv | tee $(READBACK_DIR)/arcs.txt
 
 # =============================================================================

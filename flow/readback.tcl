@@ -5,6 +5,7 @@
 set_thread_count $::env(THREADS)
 
 set corner     $::env(HANDOFF_CORNER)
+set mode       $::env(READBACK_MODE)
 set side       $::env(READBACK_SIDE)
 set kit_dir    $::env(KIT_DIR)
 set views      $::env(HANDOFF_DIR)
@@ -14,6 +15,10 @@ if {![dict exists $liberty_names $corner]} {
     error "corner $corner is not one of [dict keys $liberty_names]"
 }
 if {$side ni {block model}} { error "side $side is neither block nor model" }
+if {$mode ni {func shift}} { error "mode $mode is neither func nor shift" }
+
+# Files of mode func are named by the corner alone, as the views are
+set label [expr {$mode eq "func" ? $corner : "shift_$corner"}]
 
 proc read_list {path} {
     set channel [open $path]
@@ -73,7 +78,7 @@ proc write_wrapper {master path} {
 if {$side eq "model"} {
     read_lef [lindex [read_list $kit_dir/lef.list] 0]
     read_lef $views/mci.lef
-    read_liberty $views/mci_$corner.lib
+    read_liberty $views/mci_$label.lib
     set master [[ord::get_db] findMaster mci]
     if {$master eq "NULL"} { error "$views/mci.lef holds no macro mci" }
     set wrapper $::env(READBACK_DIR)/mci_top.v
@@ -99,8 +104,8 @@ if {$side eq "block"} { read_spef $views/mci_$corner.spef }
 # =============================================================================
 
 set clock_ports [lmap clock [all_clocks] { get_full_name [lindex [get_property $clock sources] 0] }]
-set channel [open $::env(READBACK_DIR)/${side}_$corner.json w]
-puts $channel "\{\"corner\": \"$corner\", \"side\": \"$side\", \"paths\": \["
+set channel [open $::env(READBACK_DIR)/${side}_$label.json w]
+puts $channel "\{\"corner\": \"$corner\", \"mode\": \"$mode\", \"side\": \"$side\", \"paths\": \["
 set first 1
 proc record {kind port delay report} {
     global channel first
@@ -167,4 +172,4 @@ if {$side eq "block"} {
 }
 puts $channel "[join $clocks ",\n"]\}\}"
 close $channel
-puts "readback: $side at $corner written"
+puts "readback: $side in $mode at $corner written"

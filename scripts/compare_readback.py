@@ -39,6 +39,10 @@ class CannotRun(Exception):
     pass
 
 
+def run_label(mode, corner):
+    return corner if mode == "func" else f"{mode} {corner}"
+
+
 def group_of(port):
     found = [name for name, _, patterns in GROUPS if any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns)]
     if len(found) != 1:
@@ -89,15 +93,17 @@ def through_sram(check):
     return any(SRAM_CELL in (point.get("cell") or "") for point in points)
 
 
-def read_side(path, corner, side):
+def read_side(path, mode, corner, side):
     """{(port, kind, delay): row} with the worst path of each port, and the insertion table."""
     try:
         document = json.loads(Path(path).read_text())
     except (OSError, ValueError) as error:
         raise CannotRun(f"{path}: {error}") from error
-    if document.get("corner") != corner or document.get("side") != side:
-        raise CannotRun(f"{path}: written for {document.get('side')} at {document.get('corner')}, "
-                        f"wanted {side} at {corner}")
+
+    # Read-backs from before the shift models carry no mode, and are of func
+    written = (document.get("side"), document.get("mode", "func"), document.get("corner"))
+    if written != (side, mode, corner):
+        raise CannotRun(f"{path}: written for {' '.join(map(str, written))}, wanted {side} {mode} {corner}")
     rows = {}
     ports = set()
     for record in document.get("paths", []):
@@ -147,21 +153,24 @@ def clock_tree_paths(path):
 
 
 # =============================================================================
-# Comparison of one corner
+# Comparison of one mode at one corner
 # =============================================================================
 
-def compare_corner(corner, folder, views, tolerance, table):
-    block, block_ports, insertion = read_side(folder / f"block_{corner}.json", corner, "block")
-    model, model_ports, _ = read_side(folder / f"model_{corner}.json", corner, "model")
+def compare_corner(mode, corner, folder, views, tolerance, table):
+    """Failures and untimed ports of one mode at one corner. Func files are named by the corner alone."""
+    label = run_label(mode, corner)
+    stem = corner if mode == "func" else f"{mode}_{corner}"
+    block, block_ports, insertion = read_side(folder / f"block_{stem}.json", mode, corner, "block")
+    model, model_ports, _ = read_side(folder / f"model_{stem}.json", mode, corner, "model")
     failures = []
     for port in sorted(block_ports ^ model_ports):
-        failures.append(f"{corner}: port {port} is on one side only")
+        failures.append(f"{label}: port {port} is on one side only")
 
     # Budgets count from the mean clock arrival at the registers, so the
     # top's slack is the port-referenced slack moved by that insertion
     mean = {clock: values["mean"] * 1e-9 for clock, values in insertion.items()}
     if not mean:
-        raise CannotRun(f"{corner}: the block's insertion delays are missing")
+        raise CannotRun(f"{label}: the block's insertion delays are missing")
     shift = {("input", "max"): -1, ("input", "min"): 1, ("output", "max"): 1, ("output", "min"): -1}
 
     groups = {}
@@ -169,7 +178,7 @@ def compare_corner(corner, folder, views, tolerance, table):
         port, kind, delay = key
         name = group_of(port)
         if key not in block or key not in model:
-            failures.append(f"{corner}: {kind} {port} {delay} has a path on one side only")
+            failures.append(f"{label}: {kind} {port} {delay} has a path on one side only")
             continue
         first, second = block[key], model[key]
         clock = first["clock"]
@@ -187,30 +196,31 @@ def compare_corner(corner, folder, views, tolerance, table):
             if abs(difference) > abs(group["difference"]):
                 group["difference"] = difference
             if abs(difference) > tolerance * 1e-9:
-                failures.append(f"{corner}: {kind} {port} {CHECKS[kind, delay]}: block "
+                failures.append(f"{label}: {kind} {port} {CHECKS[kind, delay]}: block "
                                 f"{first['value'] * NS:.3f} ns, model {second['value'] * NS:.3f} ns")
             if clock not in mean:
-                raise CannotRun(f"{corner}: no insertion delay of {clock}")
+                raise CannotRun(f"{label}: no insertion delay of {clock}")
             budget = second["slack"] + shift[kind, delay] * mean[clock]
             group["budget"] = budget if group["budget"] is None else min(group["budget"], budget)
 
     # Clock insertion without derates, block against the model's clock tree paths
-    trees = clock_tree_paths(views / f"mci_{corner}.lib")
+    trees = clock_tree_paths(views / f"mci_{stem}.lib")
     for clock, values in sorted(insertion.items()):
         tree = trees.get(clock, {})
-        for label, block_value, model_kind in (("insertion, least", values["least"], "min"),
+        for check, block_value, model_kind in (("insertion, least", values["least"], "min"),
                                                ("insertion, greatest", values["greatest"], "max")):
             if model_kind not in tree:
-                failures.append(f"{corner}: model has no {model_kind} clock tree path on {clock}")
+                failures.append(f"{label}: model has no {model_kind} clock tree path on {clock}")
                 continue
             difference = tree[model_kind] - block_value
             if abs(difference) > tolerance:
-                failures.append(f"{corner}: {clock} {label}: block {block_value:.3f} ns, "
+                failures.append(f"{label}: {clock} {check}: block {block_value:.3f} ns, "
                                 f"model {tree[model_kind]:.3f} ns")
-            table.append({"corner": corner, "group": f"{clock} tree", "clock": clock, "check": label,
+            table.append({"mode": mode, "corner": corner, "group": f"{clock} tree", "clock": clock, "check": check,
                           "ports": values["registers"], "block_ns": block_value, "model_ns": tree[model_kind],
                           "difference_ps": difference * 1000, "budget_slack_ns": "", "note": ""})
-        table.append({"corner": corner, "group": f"{clock} tree", "clock": clock, "check": "insertion, mean",
+        table.append({"mode": mode, "corner": corner, "group": f"{clock} tree", "clock": clock,
+                      "check": "insertion, mean",
                       "ports": values["registers"], "block_ns": values["mean"], "model_ns": "",
                       "difference_ps": "", "budget_slack_ns": "", "note": ""})
 
@@ -222,7 +232,7 @@ def compare_corner(corner, folder, views, tolerance, table):
             note.append("estimate, through an SRAM")
         if not group["clocked"]:
             note.append("bound without clock insertion")
-        table.append({"corner": corner, "group": name, "clock": clock, "check": CHECKS[kind, delay],
+        table.append({"mode": mode, "corner": corner, "group": name, "clock": clock, "check": CHECKS[kind, delay],
                       "ports": group["ports"], "block_ns": group["block"] * NS, "model_ns": group["model"] * NS,
                       "difference_ps": group["difference"] * 1e12 if group["clocked"] else "",
                       "budget_slack_ns": group["budget"] * NS if group["budget"] is not None else "",
@@ -240,15 +250,15 @@ def cell(value, digits):
     return f"{value:+.{digits}f}" if isinstance(value, float) else str(value)
 
 
-def print_table(rows, corner):
+def print_table(rows, mode, corner):
     header = ("Group", "Clock", "Check", "Ports", "Block (ns)", "Model (ns)", "Diff. (ps)", "Budget slack (ns)",
               "Note")
     lines = [[row["group"], row["clock"], row["check"], str(row["ports"]), cell(row["block_ns"], 3),
               cell(row["model_ns"], 3), cell(row["difference_ps"], 1), cell(row["budget_slack_ns"], 3),
-              row["note"]] for row in rows if row["corner"] == corner]
+              row["note"]] for row in rows if (row["mode"], row["corner"]) == (mode, corner)]
     widths = [max(len(header[i]), *(len(line[i]) for line in lines)) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
-    print(f"\ncorner {corner}\n")
+    print(f"\ncorner {corner}{'' if mode == 'func' else f', mode {mode}'}\n")
     print(rule)
     print("  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
     print(rule)
@@ -259,29 +269,35 @@ def print_table(rows, corner):
 
 def main():
     parser = argparse.ArgumentParser(description="Compare the block's boundary arcs with its timing models")
-    parser.add_argument("--readback", required=True, help="folder with block_CORNER.json and model_CORNER.json")
-    parser.add_argument("--views", required=True, help="hand-off folder with mci_CORNER.lib")
-    parser.add_argument("--corners", nargs="+", default=list(CORNERS))
+    parser.add_argument("--readback", required=True,
+                        help="folder with block_CORNER.json and model_CORNER.json, and block_shift_CORNER.json "
+                             "and model_shift_CORNER.json for the shift corners")
+    parser.add_argument("--views", required=True, help="hand-off folder with mci_CORNER.lib and mci_shift_CORNER.lib")
+    parser.add_argument("--corners", nargs="*", default=list(CORNERS), help="corners of mode func")
+    parser.add_argument("--shift-corners", nargs="*", default=[], help="corners of mode shift")
     parser.add_argument("--tolerance-ps", type=float, default=15.0)
     parser.add_argument("--csv")
     args = parser.parse_args()
 
+    runs = [("func", corner) for corner in args.corners] + [("shift", corner) for corner in args.shift_corners]
     table = []
     failures = []
     try:
-        for corner in args.corners:
+        if not runs:
+            raise CannotRun("no corner of either mode was given")
+        for mode, corner in runs:
             if corner not in CORNERS:
                 raise CannotRun(f"unknown corner {corner}")
-            found, without = compare_corner(corner, Path(args.readback), Path(args.views),
+            found, without = compare_corner(mode, corner, Path(args.readback), Path(args.views),
                                              args.tolerance_ps / 1000, table)
             failures += found
-            print(f"{corner}: ports without a timed path on either side: {' '.join(without) or 'none'}")
+            print(f"{run_label(mode, corner)}: ports without a timed path on either side: {' '.join(without) or 'none'}")
     except CannotRun as error:
         print(f"FAIL cannot run: {error}")
         return 1
 
-    for corner in args.corners:
-        print_table(table, corner)
+    for mode, corner in runs:
+        print_table(table, mode, corner)
     if args.csv:
         with open(args.csv, "w", newline="") as handle:
             writer = csv.DictWriter(handle, fieldnames=list(table[0]))

@@ -285,6 +285,33 @@ expect "input without a model path" 1 "has a path on one side only" readback "$w
 rm "$work/readback/model_tt.json"
 expect "missing model side" 1 "FAIL cannot run" readback "$work/readback"
 
+# The shift case at ff beside the func case at tt, read in one run as make
+# handoff-check reads both modes
+both_modes() { python3 scripts/compare_readback.py --readback "$1" --views "$1" --corners tt --shift-corners ff; }
+rm -rf "$work/readback" && cp -r tests/cases/readback "$work/readback"
+
+expect "shift model arcs equal the block's" 0 "READBACK PASS" both_modes tests/cases/readback
+
+# A shift clock-to-output 50 ps longer in the model
+sed -i 's/2.027e-09/2.077e-09/g' "$work/readback/model_shift_ff.json"
+expect "shift model arc off by 50 ps" 1 "FAIL shift ff: output scan_out\[3\] clock to output, max" \
+    both_modes "$work/readback"
+
+# A shift model whose clock tree is 50 ps late
+cp tests/cases/readback/model_shift_ff.json "$work/readback/"
+sed -i 's/values("1.395")/values("1.445")/' "$work/readback/mci_shift_ff.lib"
+expect "shift clock tree off by 50 ps" 1 "FAIL shift ff: clk insertion, greatest" both_modes "$work/readback"
+
+# A func read-back in place of the shift one
+cp tests/cases/readback/mci_shift_ff.lib "$work/readback/"
+sed -i 's/"mode": "shift"/"mode": "func"/' "$work/readback/model_shift_ff.json"
+expect "func side under the shift name" 1 "FAIL cannot run: .* written for model func ff" both_modes "$work/readback"
+
+# A missing shift model is a failure, never a pass
+cp tests/cases/readback/model_shift_ff.json "$work/readback/"
+rm "$work/readback/mci_shift_ff.lib"
+expect "missing shift model" 1 "FAIL cannot run: .*mci_shift_ff.lib" both_modes "$work/readback"
+
 # =============================================================================
 # Scan shift, clock sinks, IR drop and the netlist bench
 # =============================================================================

@@ -23,9 +23,11 @@ The reference model ``model/mci_model.py`` writes the cases in
 ``tests/cases/`` (``make`` does not rerun it; ``tests/test_model.py`` fails
 when the committed cases differ from a fresh run). The pans are also
 computed by shifting the picture, without the model, and the generator stops
-if the two disagree. The folders ``abstract``, ``early_report``,
-``floorplan_areas`` and ``readback`` of ``tests/cases/`` are not bench cases.
-They hold the hand-written bad inputs of the project's own checks.
+if the two disagree. The folders ``abstract``, ``abstract_pins``,
+``early_report``, ``floorplan_areas`` and ``readback`` of ``tests/cases/``
+are not bench cases. They hold the hand-written bad inputs of the project's
+own checks, beside the pin list of ``abstract_pins``, which
+``scripts/abstract_pins.py`` writes from that folder's good abstract.
 
 2. Runs
 =======

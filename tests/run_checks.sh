@@ -257,6 +257,34 @@ expect "pins without drawn metal" 1 "FAIL pin a_in: GDS has no drawn met2" abstr
 expect "missing abstract" 1 "FAIL cannot run" abstract "$work/none.lef" "$work/block.gds"
 
 # =============================================================================
+# Pins of the abstract against a released list
+# =============================================================================
+
+case=tests/cases/abstract_pins
+pins() { python3 scripts/abstract_pins.py compare "$1" "${2:-$case/block_pins.txt}"; }
+
+expect "abstract matches its list" 0 "PINS MATCH" pins $case/block.lef
+python3 scripts/abstract_pins.py list $case/block.lef --source "the small block" > "$work/block_pins.txt"
+expect "list written again unchanged" 0 "" diff <(tail -n +2 $case/block_pins.txt) <(tail -n +2 "$work/block_pins.txt")
+
+expect "pin moved" 1 "FAIL pin a_in: shapes met2 10 0 10.14 0.485 in the list, met2 12.3 0 12.44 0.485" \
+    pins $case/moved_pin.lef
+expect "pin renamed" 1 "FAIL pin b_out: in the list, not in the LEF" pins $case/renamed_pin.lef
+expect "pin on another layer" 1 "FAIL pin c_in: shapes met3 .* in the list, met4" pins $case/changed_layer.lef
+expect "pin missing" 1 "FAIL pin d_out\[1\]: in the list, not in the LEF" pins $case/missing_pin.lef
+expect "supply pin short of a strap end" 1 "FAIL pin VSS: shapes met5 36 19.2 40 20.8 in the list, none" \
+    pins $case/missing_supply.lef
+expect "outline changed" 1 "FAIL size: 40 30 in the list, 40 32 in the LEF" pins $case/changed_outline.lef
+
+# Unparsed lines and missing files are failures, never a pass
+expect "unparsed LEF line" 1 "unparsed line 'DIRECTON INPUT ;'" pins $case/unparsed_line.lef
+expect "unparsed list line" 1 "unparsed line 'pin a_in INPUT'" pins $case/block.lef $case/unparsed_line.txt
+expect "list of an unparsed LEF" 1 "FAIL cannot run" \
+    python3 scripts/abstract_pins.py list $case/unparsed_line.lef --source "a bad abstract"
+expect "missing abstract" 1 "PINS DIFFER" pins "$work/none.lef"
+expect "missing list" 1 "PINS DIFFER" pins $case/block.lef "$work/none.txt"
+
+# =============================================================================
 # Read-back of the timing models
 # =============================================================================
 

@@ -217,7 +217,7 @@ READBACK_DIR   := $(HANDOFF_DIR)/readback
 HANDOFF_ENV     = KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) HANDOFF_DIR=$(HANDOFF_DIR)
 HANDOFF_MODELS := $(addprefix $(HANDOFF_DIR)/,mci_ss.lib mci_tt.lib mci_ff.lib mci_shift_ss.lib mci_shift_ff.lib)
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check handoff-pins
 
 # Private, so that the flow stages behind these targets keep their own
 # thread count and stamps
@@ -245,6 +245,15 @@ handoff: $(FLOW_DIR)/final.gds
 	    --liberty $(HANDOFF_MODELS) > $(HANDOFF_WORK)/abstract.txt; \
 	    status=$$?; grep -E "^(FAIL|ABSTRACT)" $(HANDOFF_WORK)/abstract.txt | tail -20; exit $$status
 	ls $(HANDOFF_DIR)
+	$(HANDOFF_PINS)
+
+# The abstract's outline, pins and supply pins against release 1.0's, so that
+# a chip top placed against the 1.0 abstract takes this one unchanged
+PINS_RELEASE   := doc/abstract_pins_1.0.txt
+HANDOFF_PINS    = $(PYTHON) scripts/abstract_pins.py compare $(HANDOFF_DIR)/mci.lef $(PINS_RELEASE)
+
+handoff-pins:
+	$(HANDOFF_PINS)
 
 # Each model in a wrapper top, against flat timing of the block in the same
 # mode on that corner's extraction

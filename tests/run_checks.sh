@@ -284,6 +284,11 @@ expect "list of an unparsed LEF" 1 "FAIL cannot run" \
 expect "missing abstract" 1 "PINS DIFFER" pins "$work/none.lef"
 expect "missing list" 1 "PINS DIFFER" pins $case/block.lef "$work/none.txt"
 
+# The make target, given the small block's abstract in place of the block's
+mkdir -p "$work/handoff" && cp $case/block.lef "$work/handoff/mci.lef"
+expect "handoff-pins on another abstract" 2 "FAIL macro: mci in the list, tiny in the LEF" \
+    make --no-print-directory handoff-pins HANDOFF_DIR="$work/handoff"
+
 # =============================================================================
 # Read-back of the timing models
 # =============================================================================

@@ -32,8 +32,11 @@ renewed.
 layout, and ``make handoff-check`` writes them and reads them back. Each
 corner's SPEF and Liberty model come from a session of their own, with that
 corner's cell libraries and extraction rules (maximum RC at ss, nominal at
-tt, minimum at ff, as sign-off takes them), and each model is written from
-the func constraints without their driving cells.
+tt, minimum at ff, as sign-off takes them), and each func model is written
+from the func constraints without their driving cells. The shift models at
+ss and ff are written in sessions of their own as well, from the shift
+constraints without their driving cells and on the same SPEF as the func
+model of their corner.
 
 .. table:: Hand-off views
 
@@ -45,6 +48,8 @@ the func constraints without their driving cells.
    ``mci_ss.lib``             timing model at ss_100C_1v60, maximum RC, mode func
    ``mci_tt.lib``             timing model at tt_025C_1v80, nominal RC, mode func
    ``mci_ff.lib``             timing model at ff_n40C_1v95, minimum RC, mode func
+   ``mci_shift_ss.lib``       timing model at ss_100C_1v60, maximum RC, mode shift
+   ``mci_shift_ff.lib``       timing model at ff_n40C_1v95, minimum RC, mode shift
    ``mci.v``                  netlist
    ``mci_ss.spef``            parasitics at maximum RC
    ``mci_tt.spef``            parasitics at nominal RC
@@ -56,11 +61,20 @@ the func constraints without their driving cells.
 ``make handoff`` fails unless every pin and supply pin of the abstract
 matches the GDS and the DEF by layer and position, each supply pin lies on a
 met5 strap end of its own net, the obstructions cover every routing-layer
-shape of the GDS and each model has the abstract's pins. ``make
-handoff-check`` times each model in a wrapper top and the block flat at the
-same corner and extraction, and fails where an arc differs by more than
-15 ps. In run H2 the arcs agreed within 10.0 ps at ss, 5.4 ps at tt and 4.8
-ps at ff.
+shape of the GDS and each of the five models has the abstract's pins.
+``make handoff-check`` times each model in a wrapper top and the block flat
+at the same corner, extraction and mode, and fails where an arc differs by
+more than 15 ps. In run H2 the arcs agreed within 10.0 ps at ss, 5.4 ps at
+tt and 4.8 ps at ff.
+
+A later release must take the place of release 1.0 in a chip top without
+change. The last step of ``make handoff``, which ``make handoff-pins`` runs
+alone, therefore compares the abstract with ``doc/abstract_pins_1.0.txt``.
+That list was written by ``scripts/abstract_pins.py`` from the abstract of
+release 1.0 and holds the macro's name, size, origin and GDS cell, and each
+pin's name, direction, use and rectangles by layer, supply pins included.
+Any difference, or a line of either file that the script cannot read, fails
+the target. Obstructions and antenna figures are not compared.
 
 3. Outline and pins
 ===================
@@ -233,14 +247,21 @@ that much slack there (run R4).
 
 The models' clock-to-output arcs and clock tree paths carry no derate, and
 the chip's own derates apply to them, while their setup and hold arcs
-already hold the block's. The models are of mode func. For shift, the chip
-times the block flat from the netlist, the SPEF of each corner and the shift
-constraints. The func constraints' false path to ``scan_out`` is not in the
-models, so the chip must set it again. The models give ``rst_n`` and
-``presetn`` a setup arc that counts the clk insertion, so a bound on the
-reset at the chip reads the insertion as extra slack. The block's own bound
-of one clk period from the pin to the synchronizers holds only in flat
-timing.
+already hold the block's. The func constraints' false path to ``scan_out`` is
+not in the func models, so the chip must set it again. The func models give
+``rst_n`` and ``presetn`` a setup arc that counts the clk insertion, so a
+bound on the reset at the chip reads the insertion as extra slack. The
+block's own bound of one clk period from the pin to the synchronizers holds
+only in flat timing.
+
+For scan shift the chip takes ``mci_shift_ss.lib`` for setup and
+``mci_shift_ff.lib`` for hold, with both clocks at 25 MHz. The shift
+constraints give every timed port a budget of 10.0 ns late and 0.0 ns early
+against clk, or against pclk for chain 15 and the APB port, and hold
+``scan_mode``, ``scan_en``, ``rst_n`` and ``presetn`` at 1. The shift
+models therefore have no arc on these four ports, and the chip must hold
+them at the same values. No shift model is written at tt, where the block
+is timed flat if needed.
 
 6. Resets
 =========
@@ -370,7 +391,7 @@ chain of the final netlist at its length (run R4, ``make scan-shift``).
 - The abstract was read back by the layout tool and its models timed in a
   wrapper, but no chip top was placed, routed, extracted or checked for DRC
   and LVS against it.
-- No model of mode shift is written, and capture (``scan_mode`` at 1 with
-  ``scan_en`` at 0) is not constrained as a mode of its own.
+- Capture (``scan_mode`` at 1 with ``scan_en`` at 0) is not constrained as
+  a mode of its own and has no model. Shift has models at ss and ff only.
 - Power and IR drop were measured at tt only, and neither dynamic drop nor
   electromigration at the strap ends was checked.

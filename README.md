@@ -123,8 +123,9 @@ that `signoff/pending` lists fails `make clock-skew`, and with it
 | `make synth` | `build/synth/mci.v` |
 | `make place` | `build/flow/6_detail_place.def` and its database |
 | `make gds` | clock trees, routing, ECO, fill, `build/flow/final.{def,v,spef,sdc,gds}` |
-| `make handoff` | GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlist and the SDC of each mode in `build/handoff`, checked against the GDS and DEF |
-| `make handoff-check` | the views, then each corner's model in a wrapper top against flat timing of the block |
+| `make handoff` | GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, shift-mode Liberty at ss and ff, netlist and the SDC of each mode in `build/handoff`, checked against the GDS and DEF and against release 1.0's pins |
+| `make handoff-pins` | outline, pins and supply pins of `build/handoff/mci.lef` against release 1.0's list, `doc/abstract_pins_1.0.txt` |
+| `make handoff-check` | the views, then each model in a wrapper top against flat timing of the block in its mode |
 | `make gate` | the final layout against the open items, in both modes |
 | `make bench` | every bench run on the RTL in Verilator, without the sign-off command |
 | `make netlist-bench` | latency and block rate over every phase and the vector corners, on the RTL and the final netlist |
@@ -160,7 +161,7 @@ the pictures, KLayout merges the GDS, Verilator runs the bench and Debian's
 | `rtl/` | SystemVerilog, one module a file |
 | `model/` | reference model and the generator of the bench cases in `tests/cases/` |
 | `tb/` | self-checking bench and the quiet SRAM model |
-| `tests/` | model tests, generated cases, the hand-off checks' small cases (`cases/abstract`, `cases/readback`), the four-state check, scan shift, netlist bench, own checks' bad inputs |
+| `tests/` | model tests, generated cases, the hand-off checks' small cases (`cases/abstract`, `cases/abstract_pins`, `cases/readback`), the four-state check, scan shift, netlist bench, own checks' bad inputs |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | kit set-up, one script per layout stage, GDS merge, hand-off views |
 | `scripts/` | floorplan, start utilization, gate, clock, IR and early sign-off checks, the sign-off run |

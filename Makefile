@@ -209,13 +209,15 @@ test-checks: $(FLOW_DIR)/6_detail_place.odb $(FLOW_DIR)/reports/gate_shift.log
 # =============================================================================
 
 # GDS with its pins drawn, abstract LEF, a Liberty model and a SPEF a corner
-# from that corner's own extraction, netlist, and the SDC of each mode
+# from that corner's own extraction, shift models at ss and ff on the same
+# SPEF, netlist, and the SDC of each mode
 HANDOFF_DIR    := $(BUILD)/handoff
 HANDOFF_WORK   := $(HANDOFF_DIR)/work
 READBACK_DIR   := $(HANDOFF_DIR)/readback
 HANDOFF_ENV     = KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_MODELS := $(addprefix $(HANDOFF_DIR)/,mci_ss.lib mci_tt.lib mci_ff.lib mci_shift_ss.lib mci_shift_ff.lib)
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check handoff-pins
 
 # Private, so that the flow stages behind these targets keep their own
 # thread count and stamps
@@ -231,30 +233,46 @@ handoff: $(FLOW_DIR)/final.gds
 	        $(RUN_PNR) flow/handoff.tcl > $(HANDOFF_WORK)/handoff_$$corner.log 2>&1 \
 	        || { tail -20 $(HANDOFF_WORK)/handoff_$$corner.log; exit 1; }; \
 	done
-	$(HANDOFF_ENV) HANDOFF_CORNER=tt HANDOFF_MODE=shift HANDOFF_SDC=$(HANDOFF_WORK)/mci_shift.sdc \
-	    $(RUN_PNR) flow/handoff.tcl > $(HANDOFF_WORK)/handoff_shift.log 2>&1 \
-	    || { tail -20 $(HANDOFF_WORK)/handoff_shift.log; exit 1; }
+	for corner in ss tt ff; do \
+	    $(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_MODE=shift HANDOFF_SDC=$(HANDOFF_WORK)/mci_shift.sdc \
+	        $(RUN_PNR) flow/handoff.tcl > $(HANDOFF_WORK)/handoff_shift_$$corner.log 2>&1 \
+	        || { tail -20 $(HANDOFF_WORK)/handoff_shift_$$corner.log; exit 1; }; \
+	done
 	$(PYTHON_EXE) scripts/handoff_gds.py --gds $(FLOW_DIR)/final.gds --tech $(GDS_TECH) --out $(HANDOFF_DIR)/mci.gds
 	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/mci.v
 	$(PYTHON_EXE) scripts/check_abstract.py --lef $(HANDOFF_DIR)/mci.lef --gds $(HANDOFF_DIR)/mci.gds \
 	    --def $(FLOW_DIR)/final.def --tech $(GDS_TECH) --lef-list $(KIT_DIR)/lef.list \
-	    --liberty $(addprefix $(HANDOFF_DIR)/mci_,$(addsuffix .lib,ss tt ff)) > $(HANDOFF_WORK)/abstract.txt; \
+	    --liberty $(HANDOFF_MODELS) > $(HANDOFF_WORK)/abstract.txt; \
 	    status=$$?; grep -E "^(FAIL|ABSTRACT)" $(HANDOFF_WORK)/abstract.txt | tail -20; exit $$status
 	ls $(HANDOFF_DIR)
+	$(HANDOFF_PINS)
 
-# Each corner's model in a wrapper top, against flat timing of the block on
-# that corner's extraction
+# The abstract's outline, pins and supply pins against release 1.0's, so that
+# a chip top placed against the 1.0 abstract takes this one unchanged
+PINS_RELEASE   := doc/abstract_pins_1.0.txt
+HANDOFF_PINS    = $(PYTHON) scripts/abstract_pins.py compare $(HANDOFF_DIR)/mci.lef $(PINS_RELEASE)
+
+handoff-pins:
+	$(HANDOFF_PINS)
+
+# Each model in a wrapper top, against flat timing of the block in the same
+# mode on that corner's extraction
+READBACK_RUNS  := func:ss func:tt func:ff shift:ss shift:ff
+
 handoff-check: handoff
 	rm -rf $(READBACK_DIR) && mkdir -p $(READBACK_DIR)
-	for corner in ss tt ff; do \
+	for run in $(READBACK_RUNS); do \
+	    mode=$${run%:*}; corner=$${run#*:}; \
 	    for side in block model; do \
-	        $(HANDOFF_ENV) HANDOFF_CORNER=$$corner READBACK_SIDE=$$side READBACK_DIR=$(READBACK_DIR) \
-	        HANDOFF_SDC=$(HANDOFF_WORK)/mci_func.sdc $(RUN_PNR) flow/readback.tcl \
-	            > $(READBACK_DIR)/$${side}_$$corner.log 2>&1 \
-	            || { tail -20 $(READBACK_DIR)/$${side}_$$corner.log; exit 1; }; \
+	        log=$(READBACK_DIR)/$${side}_$${mode}_$$corner.log; \
+	        $(HANDOFF_ENV) HANDOFF_CORNER=$$corner READBACK_MODE=$$mode READBACK_SIDE=$$side \
+	        READBACK_DIR=$(READBACK_DIR) HANDOFF_SDC=$(HANDOFF_WORK)/mci_$$mode.sdc \
+	            $(RUN_PNR) flow/readback.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    done; \
 	done
 	$(PYTHON) scripts/compare_readback.py --readback $(READBACK_DIR) --views $(HANDOFF_DIR) \
+	    --corners $(patsubst func:%,%,$(filter func:%,$(READBACK_RUNS))) \
+	    --shift-corners $(patsubst shift:%,%,$(filter shift:%,$(READBACK_RUNS))) \
 	    --csv $(READBACK_DIR)/arcs.csv | tee $(READBACK_DIR)/arcs.txt
 
 # =============================================================================

@@ -257,6 +257,39 @@ expect "pins without drawn metal" 1 "FAIL pin a_in: GDS has no drawn met2" abstr
 expect "missing abstract" 1 "FAIL cannot run" abstract "$work/none.lef" "$work/block.gds"
 
 # =============================================================================
+# Pins of the abstract against a released list
+# =============================================================================
+
+case=tests/cases/abstract_pins
+pins() { python3 scripts/abstract_pins.py compare "$1" "${2:-$case/block_pins.txt}"; }
+
+expect "abstract matches its list" 0 "PINS MATCH" pins $case/block.lef
+python3 scripts/abstract_pins.py list $case/block.lef --source "the small block" > "$work/block_pins.txt"
+expect "list written again unchanged" 0 "" diff <(tail -n +2 $case/block_pins.txt) <(tail -n +2 "$work/block_pins.txt")
+
+expect "pin moved" 1 "FAIL pin a_in: shapes met2 10 0 10.14 0.485 in the list, met2 12.3 0 12.44 0.485" \
+    pins $case/moved_pin.lef
+expect "pin renamed" 1 "FAIL pin b_out: in the list, not in the LEF" pins $case/renamed_pin.lef
+expect "pin on another layer" 1 "FAIL pin c_in: shapes met3 .* in the list, met4" pins $case/changed_layer.lef
+expect "pin missing" 1 "FAIL pin d_out\[1\]: in the list, not in the LEF" pins $case/missing_pin.lef
+expect "supply pin short of a strap end" 1 "FAIL pin VSS: shapes met5 36 19.2 40 20.8 in the list, none" \
+    pins $case/missing_supply.lef
+expect "outline changed" 1 "FAIL size: 40 30 in the list, 40 32 in the LEF" pins $case/changed_outline.lef
+
+# Unparsed lines and missing files are failures, never a pass
+expect "unparsed LEF line" 1 "unparsed line 'DIRECTON INPUT ;'" pins $case/unparsed_line.lef
+expect "unparsed list line" 1 "unparsed line 'pin a_in INPUT'" pins $case/block.lef $case/unparsed_line.txt
+expect "list of an unparsed LEF" 1 "FAIL cannot run" \
+    python3 scripts/abstract_pins.py list $case/unparsed_line.lef --source "a bad abstract"
+expect "missing abstract" 1 "PINS DIFFER" pins "$work/none.lef"
+expect "missing list" 1 "PINS DIFFER" pins $case/block.lef "$work/none.txt"
+
+# The make target, given the small block's abstract in place of the block's
+mkdir -p "$work/handoff" && cp $case/block.lef "$work/handoff/mci.lef"
+expect "handoff-pins on another abstract" 2 "FAIL macro: mci in the list, tiny in the LEF" \
+    make --no-print-directory handoff-pins HANDOFF_DIR="$work/handoff"
+
+# =============================================================================
 # Read-back of the timing models
 # =============================================================================
 
@@ -284,6 +317,33 @@ expect "input without a model path" 1 "has a path on one side only" readback "$w
 # A missing side is a failure, never a pass
 rm "$work/readback/model_tt.json"
 expect "missing model side" 1 "FAIL cannot run" readback "$work/readback"
+
+# The shift case at ff beside the func case at tt, read in one run as make
+# handoff-check reads both modes
+both_modes() { python3 scripts/compare_readback.py --readback "$1" --views "$1" --corners tt --shift-corners ff; }
+rm -rf "$work/readback" && cp -r tests/cases/readback "$work/readback"
+
+expect "shift model arcs equal the block's" 0 "READBACK PASS" both_modes tests/cases/readback
+
+# A shift clock-to-output 50 ps longer in the model
+sed -i 's/2.027e-09/2.077e-09/g' "$work/readback/model_shift_ff.json"
+expect "shift model arc off by 50 ps" 1 "FAIL shift ff: output scan_out\[3\] clock to output, max" \
+    both_modes "$work/readback"
+
+# A shift model whose clock tree is 50 ps late
+cp tests/cases/readback/model_shift_ff.json "$work/readback/"
+sed -i 's/values("1.395")/values("1.445")/' "$work/readback/mci_shift_ff.lib"
+expect "shift clock tree off by 50 ps" 1 "FAIL shift ff: clk insertion, greatest" both_modes "$work/readback"
+
+# A func read-back in place of the shift one
+cp tests/cases/readback/mci_shift_ff.lib "$work/readback/"
+sed -i 's/"mode": "shift"/"mode": "func"/' "$work/readback/model_shift_ff.json"
+expect "func side under the shift name" 1 "FAIL cannot run: .* written for model func ff" both_modes "$work/readback"
+
+# A missing shift model is a failure, never a pass
+cp tests/cases/readback/model_shift_ff.json "$work/readback/"
+rm "$work/readback/mci_shift_ff.lib"
+expect "missing shift model" 1 "FAIL cannot run: .*mci_shift_ff.lib" both_modes "$work/readback"
 
 # =============================================================================
 # Scan shift, clock sinks, IR drop and the netlist bench

@@ -84,7 +84,7 @@ def check(sinks):
                   f"{sum(arrivals) / len(arrivals):8.3f} {skew:6.3f} {limit:6.2f} {spread[0]:>8} {spread[1]:>8}")
 
             if skew > limit:
-                failures.append((f"own:clock_skew:{corner}/{clock}",
+                failures.append((f"clock_skew_{corner}_{clock}",
                                  f"{corner} {clock}: skew {skew:.3f} ns over {limit:.2f} ns, "
                                  f"from {first[0]} to {last[0]}"))
             for pin, arrival in srams:

@@ -62,9 +62,9 @@ awk -F, -v OFS=, '!late && $1 == "tt" && $2 == "clk" && $4 == "register" { $5 +=
 expect "register 0.5 ns late" 1 "FAIL tt clk: skew" clocks "$work/late.csv"
 
 # The same miss listed as open, and listed for another corner only
-echo "own:clock_skew:tt/clk  listed miss" > "$work/pending"
+echo "clock_skew_tt_clk  listed miss" > "$work/pending"
 expect "listed skew miss" 0 "OPEN tt clk: skew" clocks "$work/late.csv" --pending "$work/pending"
-echo "own:clock_skew:ss/clk  listed miss" > "$work/pending"
+echo "clock_skew_ss_clk  listed miss" > "$work/pending"
 expect "skew miss listed elsewhere" 1 "FAIL tt clk: skew" clocks "$work/late.csv" --pending "$work/pending"
 
 grep -v '^ff,' "$work/good.csv" > "$work/no_ff.csv"

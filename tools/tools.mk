@@ -125,9 +125,9 @@ CHECK_DEF     ?= $(FLOW_DIR)/final.def
 CHECK_SPEF    ?= $(FLOW_DIR)/final_%.spef
 CHECK_ENV      = KIT_DIR=$(KIT_DIR) SDC=$(SDC_FUNC) THREADS=$(THREADS) CHECK_DEF=$(CHECK_DEF)
 
-.PHONY: clock-sinks ir-report
+.PHONY: clock-sinks ir-report clock-power
 
-clock-sinks ir-report: THREADS = 4
+clock-sinks ir-report clock-power: THREADS = 4
 
 clock-sinks:
 	mkdir -p $(CHECK_DIR) && rm -f $(CHECK_DIR)/clock_sinks*
@@ -139,6 +139,17 @@ clock-sinks:
 	done
 	awk 'NR == 1 || FNR > 1' $(CHECK_DIR)/clock_sinks_{ss,tt,ff}.csv > $(CHECK_DIR)/clock_sinks.csv
 	$(PYTHON) scripts/check_clocks.py $(CHECK_DIR)/clock_sinks.csv --pending signoff/pending
+
+# Clock network power at tt on the switching activity of the last whole
+# sign-off run's workload
+CLOCK_ACTIVITY ?= $(BUILD)/signoff-make/whole/activity/activity.tcl
+
+clock-power:
+	mkdir -p $(CHECK_DIR)
+	$(CHECK_ENV) CHECK_SPEF=$(subst %,tt,$(CHECK_SPEF)) CLOCK_ACTIVITY=$(CLOCK_ACTIVITY) \
+	    $(RUN_PNR) scripts/report_clock_power.tcl > $(CHECK_DIR)/clock_power.log 2>&1 \
+	    || { tail -20 $(CHECK_DIR)/clock_power.log; exit 1; }
+	grep -A7 "^class" $(CHECK_DIR)/clock_power.log
 
 ir-report:
 	mkdir -p $(CHECK_DIR) && rm -f $(CHECK_DIR)/ir_*

@@ -127,6 +127,15 @@ proc clusters {items limit span} {
     concat [clusters [lrange $sorted 0 $cut-1] $limit $span] [clusters [lrange $sorted $cut end] $limit $span]
 }
 
+# Clock load of a cluster of flops, in pF: their clock pins and the wire,
+# estimated from the half perimeter
+proc cluster_load {items} {
+    global clock_flop_pin_load clock_wire_load
+    lassign [extent $items] left bottom right top
+    set wire [expr {1.2 * [microns [expr {$right - $left + $top - $bottom}]] + 10.0}]
+    expr {[llength $items] * $clock_flop_pin_load + $wire * $clock_wire_load}
+}
+
 # =============================================================================
 # Chain order
 # =============================================================================

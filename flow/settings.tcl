@@ -110,9 +110,31 @@ set cts_cluster_diameter 100
 # Skew bound of the routed clk tree over its flops and SRAM clock pins
 set clock_skew_limit     0.25
 
-# Delay cell for early leaves of the routed tree, and its delay at ss
+# Leaves early after the tree: two leaves of one gate, or two leaf buffers of
+# free flops, within clock_merge_span (um) are merged into one while the
+# merged leaf's load (pF) stays within clock_merge_load and its arrival at
+# ss stays clock_merge_margin (ns) ahead of the latest leaf
+set clock_merge_span     160.0
+set clock_merge_load     0.035
+set clock_merge_margin   0.05
+set clock_flop_pin_load  0.0018
+set clock_wire_load      0.00018
+
+# Sizes that routed leaves are levelled with, and the slew at ss that their
+# clock pins are held to (150 ps at tt, with margin)
+set clock_leaf_sizes     {{sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+                          {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+                           sky130_fd_sc_hd__clkbuf_16}}
+set clock_leaf_slew      0.21
+set clock_tree_slew      0.35
+
+# Delay cell for early leaves of the routed tree and its delay at ss, the
+# distance below the latest leaf that is left as it is, and the passes
 set clock_delay_cell     sky130_fd_sc_hd__clkbuf_1
 set clock_delay          0.24
+set clock_level_tolerance 0.03
+set clock_level_passes   3
+set clock_latest_steps   8
 
 # Slew and load limits keep this share in hand, in percent, since sign-off
 # extracts the slow corner with larger capacitance than the flow's rules

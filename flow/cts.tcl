@@ -91,14 +91,16 @@ proc leaf_flops {leaf} {
 }
 
 # Leaves that may merge: gate copies and leaf buffers of flops only, keyed
-# by what they pass (a gate's enable nets, or the free clock)
+# by the gate that they were copied from, or the free clock. Gates that
+# share an enable are kept apart too, since the proof of the final netlist
+# pairs each flop's gate copy with the gate that clocks it in synthesis.
 proc mergeable_leaves {} {
     global block
     set found [dict create]
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {[regexp {__s?dlclkp_\d+$} $master]} {
-            set key "gate [[[$inst findITerm GATE] getNet] getName] [[[$inst findITerm SCE] getNet] getName]"
+            set key "gate [regsub {_\d+$} [$inst getName] {}]"
         } elseif {[string match clk_leaf_* [$inst getName]]} {
             set key free
         } else {

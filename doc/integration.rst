@@ -174,26 +174,27 @@ is given in the following table, without derates. The mean is what the port
 budgets count from, so the chip's registers that talk to the block are to be
 clocked that much after the block's clock pin.
 
-.. table:: Clock insertion at the registers in ns, least / mean / greatest (run H2)
+.. table:: Clock insertion at the registers in ns, least / mean / greatest (run H3)
 
    ======= ========= ======================= ======================= =======================
    Clock   Sinks     ss, maximum RC          tt, nominal RC          ff, minimum RC
    ======= ========= ======================= ======================= =======================
-   clk     16,510    3.516 / 3.672 / 3.832   1.912 / 2.007 / 2.086   1.260 / 1.327 / 1.376
-   pclk    191       1.214 / 1.243 / 1.305   0.674 / 0.693 / 0.734   0.454 / 0.466 / 0.493
+   clk     16,510    3.463 / 3.581 / 3.716   1.886 / 1.957 / 2.042   1.246 / 1.299 / 1.356
+   pclk    191       1.224 / 1.263 / 1.361   0.681 / 0.704 / 0.756   0.457 / 0.472 / 0.506
    ======= ========= ======================= ======================= =======================
 
 These figures leave out the driving cell that the block's own constraints
 put on the clock ports. With it, as the block's checks time the clocks, the
-clk insertion at ss is 3.644 to 3.959 ns (run R4, ``make clock-sinks``).
+clk insertion at ss is 3.590 to 3.843 ns (run T2, ``make clock-sinks``),
+earlier than release 1.0's 3.644 to 3.959 ns.
 
 The sinks are the flops. The 28 SRAM clock pins lie within the flops' range
-(run R4, ``make clock-sinks``). The clk tree's skew over flops and SRAM pins
-is 0.315 ns at ss, 0.174 ns at tt and 0.117 ns at ff on each corner's
-extraction (run R4, ``make clock-sinks``). It meets the project's own
-0.28 ns target at tt and ff and misses it at ss, which stands as an open
-item. The tree's leaves are copies of the clock gates and leaf buffers
-placed amid their flops (run T1).
+(run T2, ``make clock-sinks``). The clk tree's skew over flops and SRAM pins
+is 0.252 ns at ss, 0.156 ns at tt and 0.110 ns at ff on each corner's
+extraction (run T2, ``make clock-sinks``), within the project's own 0.28 ns
+target at every corner. The tree's leaves are copies of the clock gates and
+leaf buffers placed amid their flops, early leaves of one gate merged after
+the tree, and the routed leaves levelled by size and delay cells (run T2).
 
 5.2 Port budgets
 ----------------
@@ -220,21 +221,21 @@ Through the models, with the chip's registers clocked at the mean insertion,
 the budgets leave the least slack below. Late slack is setup at an input and
 the latest output, early slack is hold.
 
-.. table:: Least slack on the budgets through the models in ns, late / early (run H2)
+.. table:: Least slack on the budgets through the models in ns, late / early (run H3)
 
    ============================ ================= ================= =================
    Ports                        ss                tt                ff
    ============================ ================= ================= =================
-   AXI inputs                   +1.058 / +0.821   +2.657 / +0.417   +3.328 / +0.244
-   AXI outputs                  +1.396 / +1.365   +2.853 / +0.679   +3.436 / +0.426
-   Vector inputs                +3.004 / +0.858   +4.203 / +0.440   +4.631 / +0.268
-   ``vec_ready``                +2.221 / +2.216   +3.725 / +1.157   +4.303 / +0.743
-   ``m_axis_tready``            +0.782 / +1.033   +2.858 / +0.464   +3.631 / +0.267
-   Stream outputs               +2.905 / +0.902   +3.865 / +0.456   +4.251 / +0.278
-   APB inputs                   +7.213 / +0.803   +10.727 / +0.373  +12.124 / +0.203
-   APB outputs, ``irq``         +11.123 / +0.955  +12.663 / +0.455  +13.266 / +0.272
-   ``scan_in[14:0]``            +1.333 / +0.808   +2.810 / +0.414   +3.398 / +0.254
-   ``scan_in[15]``              +12.397 / +1.269  +13.297 / +0.632  +13.664 / +0.395
+   AXI inputs                   +0.984 / +0.669   +2.698 / +0.324   +3.323 / +0.189
+   AXI outputs                  +1.450 / +1.423   +2.882 / +0.704   +3.461 / +0.435
+   Vector inputs                +2.897 / +0.882   +4.159 / +0.451   +4.606 / +0.279
+   ``vec_ready``                +2.107 / +2.335   +3.649 / +1.224   +4.262 / +0.779
+   ``m_axis_tready``            +1.128 / +0.985   +2.905 / +0.454   +3.673 / +0.247
+   Stream outputs               +2.937 / +0.984   +3.869 / +0.497   +4.234 / +0.313
+   APB inputs                   +7.407 / +0.894   +10.816 / +0.430  +12.178 / +0.237
+   APB outputs, ``irq``         +11.208 / +0.941  +12.704 / +0.448  +13.292 / +0.269
+   ``scan_in[14:0]``            +1.821 / +0.860   +3.044 / +0.401   +3.536 / +0.251
+   ``scan_in[15]``              +12.347 / +1.308  +13.276 / +0.649  +13.648 / +0.392
    ============================ ================= ================= =================
 
 Sign-off counts the same budgets from a reference register's derated clock

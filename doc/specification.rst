@@ -499,7 +499,7 @@ strips of 30.4 um, above the 40 um and 20 um that routing needs.
 
 The requirements give the block as about 80,000 instances with fourteen
 256x32 macros. With four pixel lanes, the top of the accepted range, it
-synthesizes to 47,483 cells with the macros and places as 65,000 to 72,000
+synthesizes to 47,483 cells with the macros and places as 62,000 to 72,000
 cells once scan, the clock trees and repair are in. The 80,000 was an
 estimate, and the block is neither padded toward it nor cut.
 

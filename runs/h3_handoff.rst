@@ -10,7 +10,7 @@ Run H3: hand-off views of release 1.1
 =========
 
 ``make handoff-check`` (4 threads) ran on the layout that ``make gds``
-builds at commit ``9f77073``, the clock tree of run T2. The abstract check
+builds at commit ``5bc7cac``, the clock tree of run T2. The abstract check
 ends in ``ABSTRACT PASS``, the pin comparison with release 1.0 in ``PINS
 MATCH``, and the read-back in ``READBACK PASS``. The read-back now also
 takes the shift-mode models at ss and ff.
@@ -30,19 +30,19 @@ without derates or driving cells, before (run H2, release 1.0) and after.
    ============================== ======================= =======================
    Figure                         Run H2                  Run H3
    ============================== ======================= =======================
-   Largest arc difference, ss     10.0 ps                 11.0 ps
-   Largest arc difference, tt     5.4 ps                  4.7 ps
-   Largest arc difference, ff     4.8 ps                  5.2 ps
-   Shift models, ss / ff          not written             11.0 / 5.5 ps
-   clk insertion, ss (max RC)     3.516 / 3.672 / 3.832   3.501 / 3.626 / 3.739
-   clk insertion, tt (nominal)    1.912 / 2.007 / 2.086   1.897 / 1.980 / 2.054
-   clk insertion, ff (min RC)     1.260 / 1.327 / 1.376   1.252 / 1.310 / 1.361
+   Largest arc difference, ss     10.0 ps                 8.0 ps
+   Largest arc difference, tt     5.4 ps                  7.0 ps
+   Largest arc difference, ff     4.8 ps                  5.3 ps
+   Shift models, ss / ff          not written             8.0 / 5.3 ps
+   clk insertion, ss (max RC)     3.516 / 3.672 / 3.832   3.463 / 3.581 / 3.716
+   clk insertion, tt (nominal)    1.912 / 2.007 / 2.086   1.886 / 1.957 / 2.042
+   clk insertion, ff (min RC)     1.260 / 1.327 / 1.376   1.246 / 1.299 / 1.356
    Pins against release 1.0       (is release 1.0)        PINS MATCH
    ============================== ======================= =======================
 
 Insertion is given as least / mean / greatest in ns. The largest
-differences lie on the AXI read outputs' clock-to-output at ss and on the
-APB and AXI inputs' setup at tt and ff, all within the 15 ps that the check
+differences lie on ``vec_ready``'s clock-to-output at ss and tt and on the
+APB and AXI inputs' setup at ff, all within the 15 ps that the check
 allows. The budget slack of every port group at each corner stands in the
 integration notes, section 5.2. No boundary arc passes through an SRAM.
 

@@ -20,10 +20,11 @@ of the specification and of the port description (MCI Motion-Compensated
 Interpolator: Ports).
 
 Figures measured on the layout name the run that gave them, from the table
-of runs. Run R4 is the whole sign-off of the layout that ``make gds`` builds
-at commit ``2c5b41e``, and run H2 is ``make handoff-check`` on that same
-layout. When the layout changes, both are run again and the tables below
-renewed.
+of runs. This edition is for release 1.1. Run R5 is the whole sign-off of
+the layout that ``make gds`` builds at commit ``5bc7cac``, run H3 is ``make
+handoff-check`` on that same layout, and run T2 records its clock tree.
+When the layout changes, these are run again and the tables below renewed.
+Release 1.0's figures stand in runs R4, H2 and T1.
 
 2. Views
 ========
@@ -64,8 +65,9 @@ met5 strap end of its own net, the obstructions cover every routing-layer
 shape of the GDS and each of the five models has the abstract's pins.
 ``make handoff-check`` times each model in a wrapper top and the block flat
 at the same corner, extraction and mode, and fails where an arc differs by
-more than 15 ps. In run H2 the arcs agreed within 10.0 ps at ss, 5.4 ps at
-tt and 4.8 ps at ff.
+more than 15 ps. In run H3 the arcs agreed within 8.0 ps at ss, 7.0 ps at
+tt and 5.3 ps at ff, and the shift models within 8.0 ps at ss and 5.3 ps at
+ff.
 
 A later release must take the place of release 1.0 in a chip top without
 change. The last step of ``make handoff``, which ``make handoff-pins`` runs
@@ -84,11 +86,11 @@ The outline is the frozen one of the specification, section 7.5, a die of
 the lower left corner.
 
 Every signal pin is a single rectangle at the die edge, as the following
-table gives from the abstract of run H2. Positions run along the edge, x on
+table gives from the abstract of run H3. Positions run along the edge, x on
 the north and south edges and y on the west and east edges, and name the
 pins' centres.
 
-.. table:: Signal pins by edge and layer (run H2)
+.. table:: Signal pins by edge and layer (run H3)
 
    ===================================================== ===== ====== ====== ================== ===============
    Ports                                                 Edge  Layer  Bits   Position (um)      Pin (um)
@@ -122,11 +124,11 @@ timing arc, as the AXI4 rules of section 7.1 explain.
 The block has one supply, VDD at 1.8 V, and its ground VSS. Its grid has
 met1 rails, met4 straps and horizontal met5 straps that run over the whole
 width. The supply pins are the met5 straps' ends at the west and east edges,
-as the following table gives from run H2. The chip's grid must join every
+as the following table gives from run H3. The chip's grid must join every
 strap end on both edges in met5, since the drop below is computed with each
 end fed.
 
-.. table:: Supply pins (run H2)
+.. table:: Supply pins (run H3)
 
    ======= ====== ========= ============================ =====================================
    Net     Layer  Straps    Strap centres, y (um)        Pins at each strap end (um)
@@ -145,20 +147,21 @@ Static drop is judged against 3 % of the rail (54 mV), with 3.5 mW added for
 each SRAM, as the following table gives. The chip's own grid drop up to the
 strap ends comes on top of it.
 
-.. table:: Static IR drop of the block (run R4)
+.. table:: Static IR drop of the block (run R5)
 
    ============================ ============================= ========================
    Figure                       Value                         Source
    ============================ ============================= ========================
-   Sign-off, worst rail         15.5 mV, 0.86 %               R4, sign-off check ir
-   Own check, VDD at tt         25.8 mV, 1.43 %               R4, ``make ir-report``
-   Own check, VSS at tt         19.9 mV, 1.11 %               R4, ``make ir-report``
-   Own check, power taken       225.5 mW cells, 49.0 mW SRAM  R4, ``make ir-report``
+   Sign-off, worst rail         13.8 mV, 0.77 %               R5, sign-off check ir
+   Own check, VDD at tt         24.0 mV, 1.33 %               R5, ``make ir-report``
+   Own check, VSS at tt         18.8 mV, 1.05 %               R5, ``make ir-report``
+   Own check, power taken       207.2 mW cells, 49.0 mW SRAM  R5, ``make ir-report``
    ============================ ============================= ========================
 
 The own check takes every strap end as an ideal source and an activity of
-0.1. On the sign-off workload the block takes 262.0 mW at tt, of which
-106.8 mW is in the SRAMs and 58.5 mW in the clock network (run R4). Power
+0.1. On the sign-off workload the block takes 245.9 mW at tt, of which
+106.8 mW is in the SRAMs and 41.7 mW in the clock network (run R5);
+release 1.0 took 262.0 mW, 58.5 mW of it in the clock network. Power
 at ss and ff was not measured.
 
 5. Clocks and timing
@@ -240,8 +243,8 @@ the latest output, early slack is hold.
 
 Sign-off counts the same budgets from a reference register's derated clock
 arrival and drives the inputs with a ``sky130_fd_sc_hd__buf_4``. Its worst
-setup at ss, +0.459 ns, is a register path, so every port path has at least
-that much slack there (run R4).
+setup at ss, +0.598 ns, is a register path, so every port path has at least
+that much slack there (run R5).
 
 5.3 Using the models
 --------------------
@@ -321,7 +324,7 @@ The 128 beats per 144 cycles are 3.0 GB/s at 106 MHz. With 48 bursts in
 flight the fetch would keep the rate up to 106 cycles of memory latency.
 The block rate is stated and measured up to 75 cycles, with 18.00 cycles a
 block at memory latencies of 0 to 75 cycles on the RTL and on the final
-netlist (run R4, ``make netlist-bench``).
+netlist (run R5, ``make netlist-bench``).
 
 7.2 Vector link
 ---------------
@@ -348,7 +351,7 @@ The latency from a block's first read address latched by the banks to its
 first beat valid on ``m_axis_tdata`` is exactly 29 cycles for every block,
 phase and vector (specification, section 4.4), and the chip's line-delay
 matching depends on it. It read 29 to 29 in every frame on the RTL and the
-final netlist (run R4, ``make netlist-bench``).
+final netlist (run R5, ``make netlist-bench``).
 
 7.4 APB port
 ------------
@@ -361,9 +364,9 @@ section 5.
 ============
 
 Every flop is a scan flop on one of 16 chains, which run from ``scan_in[n]``
-to ``scan_out[n]`` as the following table gives for the layout of run R4.
+to ``scan_out[n]`` as the following table gives for the layout of run R5.
 
-.. table:: Scan chains (run R4, build/flow/reports/scan_chains.txt)
+.. table:: Scan chains (run R5, build/flow/reports/scan_chains.txt)
 
    ========== ======= ==================================
    Chains     Clock   Flops
@@ -378,7 +381,7 @@ every flop from its chain and opens the clock gates. Both clocks run at
 25 MHz (40 ns) and both resets are held high. In func both ports are held at 0, ``scan_in`` is
 timed with the AXI port's budget so that each chain's first flop keeps its
 checks, and ``scan_out`` is a false path. A pattern shifts through each
-chain of the final netlist at its length (run R4, ``make scan-shift``).
+chain of the final netlist at its length (run R5, ``make scan-shift``).
 
 9. Not checked
 ==============
@@ -388,7 +391,7 @@ chain of the final netlist at its length (run R4, ``make scan-shift``).
 - The SRAM views are typical only. Paths inside the block through the SRAMs
   are timed at ss and ff on that view with a 10 % derate, so the block's own
   slack at those corners is an estimate. No boundary arc of the models
-  passes through an SRAM (run H2).
+  passes through an SRAM (run H3).
 - The abstract was read back by the layout tool and its models timed in a
   wrapper, but no chip top was placed, routed, extracted or checked for DRC
   and LVS against it.

@@ -30,6 +30,9 @@ hand-off run compares the timing models with flat timing of the block.
    R4    r4_signoff              GDS, sign-off  +0.459    0.00     +0.125  none      0       6.41 mm2 die      SIGNOFF PASS, ss skew open
    H2    h2_handoff              hand-off views                                                                arcs within 10.0 ps of flat
    V1    v1_release.txt          release run    +0.459    0.00     +0.125  none      0       6.41 mm2 die      SIGNOFF PASS with --release
+   T2    t2_clock_power          GDS (trials)   +0.51 [1] 0.00     +0.12   none      not run 6.41 mm2 die      merged leaves kept, 42.2 mW
+   H3    h3_handoff              hand-off views                                                                arcs within 8.0 ps, pins as 1.0
+   R5    r5_signoff              GDS, sign-off  +0.598    0.00     +0.064  none      0       6.41 mm2 die      SIGNOFF OPEN, power goal open
    ===== ======================= ============== ========= ======== ======= ========= ======= ================= ============================
 
 [1] The flow's own slack of the kept design at ss and ff (``make gate``), not

@@ -10,76 +10,81 @@ six 256x32 SRAM banks each, takes vectors from the motion estimator on a
 valid/ready link, and streams four 4:2:2 pixels a cycle over AXI4-Stream. It is
 one flat block on sky130hd with a 106 MHz core clock and a 40 MHz APB clock.
 
-![Routed layout](runs/final.png)
-
-The design is routed at full size, with scan chains, clock trees and clean
-detailed routing, and merged to GDS. `make signoff` from a clean checkout
-(run R4, commit `2c5b41e`) ends in **SIGNOFF PASS**. Of the project's own
-checks in that run, the clock skew check failed at ss, 0.315 ns against its
-0.28 ns target, which `signoff/pending` lists after the three tree designs
-of run T1. The floorplan check failed too, on a count of its own that took
-the clock tree's leaves for start cells; corrected, it passes on the same
-layout (`runs/r4_signoff.rst`). The design is therefore not signed off by
-the project's own measure, though the sign-off command passes. The RTL and
-the outline are frozen (specification section 7.5): any later RTL change
-needs a reason from a report, a review finding or a failing test.
-
-## Release 1.0
-
-Release 1.0 is the layout of commit `2c5b41e`, signed off by the sign-off
-command in run R4 and released with the records of the commit tagged
-`v1.0`. Closed: function, timing in both modes at ss, tt and ff, the
-outline and die area goal, routing, DRC, LVS, IR drop, hold repair, the
-hand-off views and their read-back. Open: the project's own clk skew
-target at ss (0.315 ns against 0.28 ns, cause in run T1), for which the
-release run is no bar, since the sign-off command does not judge it: `signoff run --release` on the clean clone of run R4 ended in SIGNOFF PASS with 29 checks, the record check among them (run V1, `runs/v1_release.txt`, 65 minutes). Chip integration takes the views of `make handoff`
-and the rules of `doc/integration.rst`.
-
-The clock tree below shows the clock nets and cells of the final layout:
-copies of the clock gates and leaf buffers amid their flops, and the tree
-above them (run T1).
-
-![Clock tree](runs/clock_tree.png)
+<img src="runs/final.png" width="480" alt="Routed layout of release 1.1">
 
 ## Targets and results
 
-The table gives each target of the specification with the figure measured
-and the run that made it (records under `runs/`, table in `runs/runs.rst`).
-Layout and sign-off figures come from run R4, `make signoff
-SIGNOFF_ARGS=--record` on a clean clone at commit `2c5b41e`; its report
-excerpt is `runs/r4_signoff.txt` and its record row `runs/signoff.csv`.
-Figures that rest on the SRAMs' typical-only timing view are estimates and
-are marked so.
+The table gives each target of the specification for release 1.1, the
+figure measured and the run that made it (records under `runs/`, table in
+`runs/runs.rst`). Layout and sign-off figures come from run R5, `make
+signoff SIGNOFF_ARGS=--record` on a clean clone at commit `5bc7cac`;
+its report excerpt is `runs/r5_signoff.txt` and its record row
+`runs/signoff.csv`. Clock tree figures come from run T2. Figures that rest
+on the SRAMs' typical-only timing view are estimates and are marked so.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 106 MHz (9.433 ns), setup at ss, tt, ff | setup +0.459 ns at ss, +2.505 at tt, +3.225 at ff (func, registers and ports) | R4 |
-| APB clock | 40 MHz, asynchronous | met in both modes, crossings listed and checked | R4 |
-| Hold | 50 ps uncertainty, every corner and mode | +0.541 ns at ss, +0.241 at tt, +0.125 at ff (registers and ports, func and shift) | R4 |
-| Paths through the SRAMs | met at ss, tt, ff | estimates: setup into the SRAM pins +4.641 ns at ss and +7.576 at ff, half-cycle read path +2.049 at ss and +3.245 at ff, hold into the SRAM pins +0.440 at ss, +0.223 at tt and +0.145 at ff | R4 |
-| Scan shift | 25 MHz shift, 16 chains | setup +17.33 ns at ss (an SRAM read path, estimate), hold as func; every chain shifts at its length | R4, `make scan-shift` |
-| Block rate | at most 18 cycles a block | 18.00 on the RTL and the final netlist, memory latency 0 to 75 | R4, `make netlist-bench` |
-| Pixel rate | at least 297 Mpix/s | 376.9 Mpix/s (64 x 106 / 18.00) | R4 |
-| Latency | exactly 29 cycles | 29..29 in every frame, RTL and final netlist | R4, `make netlist-bench` |
-| Size | about 80,000 instances and fourteen 256x32 macros | 47,483 synthesized cells with the 14 macros; 65,420 placed cells without fill and taps. Four lanes are the top of the accepted range, and the planned count was an estimate; nothing is padded (specification, section 7.1) | S1, R4 |
-| Outline | frozen die 3194.92 x 2005.60 um, under 7 mm2 | die 6,407,731.6 um2, core ratio 1.60, goal die_area_um2 met | R4, `make check-floorplan` |
-| Start utilization | 58%, macros and halos counted | 57.97% at the floorplan, 57.3% placed at sign-off | R4 |
-| Signal layers | met1 to met4, met5 for power | 4.54 m of wire on met1 to met4, none on met5 | R4 |
-| Routing | no router violation, antennas repaired | 0 router violations, 0 antenna violations, no global-routing edge beyond its tracks | R4 |
-| DRC, LVS | clean | 0 markers (sky130A_mr deck), LVS clean | R4 |
-| Static IR drop | within 3% per rail, 3.5 mW per macro | 0.86% (15.5 mV) at sign-off; own check VDD 1.43%, VSS 1.11% | R4, `make ir-report` |
-| Clock tree | SRAM pins with their staging flops; skew 0.28 ns | SRAM pins within the flops' range; skew 0.315 ns at ss (listed open), 0.174 at tt, 0.117 at ff; insertion 3.64 to 3.96 ns at ss; clock-pin slew 115 ps at tt | R4, T1, `make clock-sinks` |
-| Hold repair | fewer than 3,000 hold buffers | 1,324 (11,593 in run R3) | T1, R4 |
-| Power | recorded | 262.0 mW on the sign-off workload at tt, 106.8 mW of it in the macros and 58.5 mW in the clock network (R3: 232.0 and 28.4) | R4 |
-| Bench | every run passes on the RTL and the final netlist | 12 of 12 on the RTL, all 12 again on the final netlist (gatesim) | R4 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | R4 |
-| Mutants | 26 of 30 and 14 of 20 caught | 100% and 95% caught, 1 survivor of 50 (listed in `doc/verification.rst`) | R4 |
-| Equivalence | final netlist equals the RTL | proved (`make equiv-final`) and passed at sign-off (equiv, rtl) | R4 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed | R4 |
+| Core clock | 106 MHz (9.433 ns), setup at ss, tt, ff | setup +0.598 ns at ss, +2.577 at tt, +3.242 at ff (func, registers and ports) | R5 |
+| APB clock | 40 MHz, asynchronous | met in both modes, crossings listed and checked | R5 |
+| Hold | 50 ps uncertainty, every corner and mode | +0.362 ns at ss, +0.147 at tt, +0.064 at ff (registers and ports, func and shift) | R5 |
+| Paths through the SRAMs | met at ss, tt, ff | estimates: setup into the SRAM pins +4.529 ns at ss and +7.557 at ff, half-cycle read path +2.102 at ss and +3.245 at ff, hold into the SRAM pins +0.407 at ss, +0.207 at tt and +0.139 at ff | R5 |
+| Scan shift | 25 MHz shift, 16 chains | setup +17.39 ns at ss (an SRAM read path, estimate), hold as func; every chain shifts at its length | R5, `make scan-shift` |
+| Block rate | at most 18 cycles a block | 18.00 on the RTL and the final netlist, memory latency 0 to 75 | R5, `make netlist-bench` |
+| Pixel rate | at least 297 Mpix/s | 376.9 Mpix/s (64 x 106 / 18.00) | R5 |
+| Latency | exactly 29 cycles | 29..29 in every frame, RTL and final netlist | R5, `make netlist-bench` |
+| Size | about 80,000 instances and fourteen 256x32 macros | 47,483 synthesized cells with the 14 macros; 62,937 placed cells without fill and taps. Four lanes are the top of the accepted range, and the planned count was an estimate; nothing is padded (specification, section 7.1) | S1, R5 |
+| Outline | frozen die 3194.92 x 2005.60 um, under 7 mm2 | die 6,407,731.6 um2, core ratio 1.60, goal die_area_um2 met; pins and supply pins equal to release 1.0's | R5, H3 |
+| Start utilization | 58%, macros and halos counted | 57.97% at the floorplan, 56.5% placed at sign-off | R5 |
+| Signal layers | met1 to met4, met5 for power | 4.52 m of wire on met1 to met4, none on met5 | R5 |
+| Routing | no router violation, antennas repaired | 0 router violations, 0 antenna violations, no global-routing edge beyond its tracks | R5 |
+| DRC, LVS | clean | 0 markers (sky130A_mr deck), LVS clean | R5 |
+| Static IR drop | within 3% per rail, 3.5 mW per macro | 0.77% (13.8 mV) at sign-off; own check VDD 1.33%, VSS 1.05% | R5, `make ir-report` |
+| Clock tree | SRAM pins with their staging flops; skew 0.28 ns | SRAM pins within the flops' range; skew 0.252 ns at ss, 0.156 at tt, 0.110 at ff; insertion 3.59 to 3.84 ns at ss; clock-pin slew 128 ps at tt (sign-off) | R5, T2, `make clock-sinks` |
+| Hold repair | fewer than 3,000 hold buffers | 1,549 | T2, R5 |
+| Clock power | at most 35 mW on the sign-off workload at tt | 42.2 mW, listed open (58.5 mW in release 1.0) | T2, `make clock-power` |
+| Power | at most 240 mW on the sign-off workload at tt | 245.9 mW, 106.8 mW of it in the macros and 41.7 mW in the clock network at sign-off; listed open (262.0 mW in release 1.0) | R5 |
+| Bench | every run passes on the RTL and the final netlist | 12 of 12 on the RTL, all 12 again on the final netlist (gatesim) | R5 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | R5 |
+| Mutants | 26 of 30 and 14 of 20 caught | 100% and 95% caught (listed in `doc/verification.rst`) | R5 |
+| Equivalence | final netlist equals the RTL | proved (`make equiv-final`) and passed at sign-off (equiv, rtl) | R5 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: every check passes but the goals check, on the listed total power goal | R5 |
 
-The synthesized count is that of every synthesis of the frozen RTL. The placed count fell from run R3's 72,072 to 65,420: 4,726
-gate copies, 564 leaf buffers and 927 delay cells came in, and 10,269 hold
-buffers and 3,083 of the tree builder's buffers went out.
+The synthesized count is that of every synthesis of the frozen RTL. The
+placed count fell from release 1.0's 65,420 to 62,937 as 2,299 gate copies
+and leaf buffers were merged into their neighbours and 383 delay cells
+dropped out (run T2).
+
+## Releases
+
+Each release is named by the commit whose `make gds` builds its layout and
+the commit that holds its records. A release is rebuilt by checking out its
+records commit and running `make signoff`, which builds the layout again
+from the RTL and signs it off; the flow is deterministic, so the final DEF
+and netlist come out the same.
+
+| Release | Layout | Records | Sign-off | Clock power | Total power | clk skew ss / tt / ff | clk insertion ss | Hold buffers |
+|---|---|---|---|---|---|---|---|---|
+| 1.0 | `2c5b41e` | `318c67b` | R4, V1: SIGNOFF PASS, 29 checks with `--release` | 58.5 mW | 262.0 mW | 0.315 / 0.174 / 0.117 ns | 3.64 to 3.96 ns | 1,324 |
+| 1.1 | `5bc7cac` | with run V2 | R5: SIGNOFF OPEN, 28 checks passed, the power goal open | 42.2 mW | 245.9 mW | 0.252 / 0.156 / 0.110 ns | 3.59 to 3.84 ns | 1,549 |
+
+Release 1.1 is the layout of commit `5bc7cac`: release 1.0's clock tree
+with early leaves of each clock gate merged after the tree and the routed
+leaves levelled by cell size (run T2). It takes 16.3 mW less clock power
+than 1.0 and meets the clk skew target at every corner, with earlier
+insertion, and its abstract is pin for pin that of 1.0 (run H3), so a chip
+top placed against 1.0 takes it unchanged. `make signoff` from a clean clone
+(run R5) passes every own check and ends in **SIGNOFF OPEN**: every check of
+the sign-off command passes but the total power goal, 245.9 mW against
+240 mW, which `signoff/pending` lists together with the own clock power
+target (42.2 mW against 35 mW), after the three tree designs of run T2.
+The release run is run V2. The design is therefore not signed off at its 1.1 power targets. The
+RTL and the outline are frozen (specification section 7.5): any later RTL
+change needs a reason from a report, a review finding or a failing test.
+
+Release 1.0 (run R4) met every target but the clk skew at ss, and took
+262.0 mW. Chip integration takes the views of `make handoff` and the rules
+of `doc/integration.rst`. The clock tree's picture and its designs are in
+`runs/t2_clock_power.rst`.
 
 ## Use
 
@@ -99,9 +104,8 @@ The early sign-off (`make signoff-early`) runs `signoff run --early` on
 `build/flow/6_detail_place.def`, which judges the lock, the constraints and
 the taps in the func and shift modes. Its best verdict is SIGNOFF PARTIAL,
 and CI fails on any other verdict or when either mode was not judged. From
-a clean clone `make ci` took 38.5 minutes on this machine at commit
-`1fb3605`, with a whole sign-off run going on beside it, about 4 minutes of
-it in the early sign-off.
+a clean clone `make ci` took 34.9 minutes on this machine at commit
+`5bc7cac`, with a whole sign-off run going on beside it.
 
 The whole sign-off is `make signoff`. It builds the design to GDS, then runs
 the project's own checks and last the sign-off command whole, with
@@ -113,9 +117,9 @@ when an earlier one fails, and the last lines list the parts that passed and
 those that failed. The target fails when any part fails, and the sign-off
 run passes only with SIGNOFF PASS. `SIGNOFF_ARGS` hands options to the
 sign-off command (`make signoff SIGNOFF_ARGS=--record` or `--release`).
-`make signoff-own` runs the own checks alone. Note that the ss skew miss
-that `signoff/pending` lists fails `make clock-skew`, and with it
-`make signoff`, until the clock tree meets its target.
+`make signoff-own` runs the own checks alone. A skew miss at any corner
+fails `make clock-skew`, and with it `make signoff`, whatever
+`signoff/pending` lists.
 
 | Target | Result |
 |---|---|
@@ -131,6 +135,7 @@ that `signoff/pending` lists fails `make clock-skew`, and with it
 | `make netlist-bench` | latency and block rate over every phase and the vector corners, on the RTL and the final netlist |
 | `make scan-shift` | a pattern through each of the 16 chains of the final netlist |
 | `make clock-sinks`, `make ir-report` | clock skew and insertion delay at each corner, static drop of each rail |
+| `make clock-power` | clock network power at tt by cell class, on the last whole sign-off run's workload activity |
 | `make xcheck` | four-state check of the control outputs around each reset |
 | `make equiv-synth`, `make equiv-final` | synthesized netlist against the RTL, then the final netlist against the synthesized one |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
@@ -143,7 +148,7 @@ that `signoff/pending` lists fails `make clock-skew`, and with it
 Chip integration takes the block from `make handoff`. `doc/integration.rst` gives
 the views, the outline and pins, the supplies, the clock insertion, the
 resets and the interfaces, with the run behind each figure, and
-`make handoff-check` renews the read-back on a new layout (run H1).
+`make handoff-check` renews the read-back on a new layout (run H3).
 
 The project needs the `signoff` command, which is the sign-off of record; only
 its SIGNOFF PASS signs the design off. `signoff run signoff/mci.toml` runs it

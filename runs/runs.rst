@@ -33,6 +33,7 @@ hand-off run compares the timing models with flat timing of the block.
    T2    t2_clock_power          GDS (trials)   +0.51 [1] 0.00     +0.12   none      not run 6.41 mm2 die      merged leaves kept, 42.2 mW
    H3    h3_handoff              hand-off views                                                                arcs within 8.0 ps, pins as 1.0
    R5    r5_signoff              GDS, sign-off  +0.598    0.00     +0.064  none      0       6.41 mm2 die      SIGNOFF OPEN, power goal open
+   V2    v2_release.txt          release run    +0.598    0.00     +0.064  none      0       6.41 mm2 die      SIGNOFF FAIL with --release
    ===== ======================= ============== ========= ======== ======= ========= ======= ================= ============================
 
 [1] The flow's own slack of the kept design at ss and ff (``make gate``), not

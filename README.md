@@ -26,7 +26,7 @@ on the SRAMs' typical-only timing view are estimates and are marked so.
 |---|---|---|---|
 | Core clock | 106 MHz (9.433 ns), setup at ss, tt, ff | setup +0.598 ns at ss, +2.577 at tt, +3.242 at ff (func, registers and ports) | R5 |
 | APB clock | 40 MHz, asynchronous | met in both modes, crossings listed and checked | R5 |
-| Hold | 50 ps uncertainty, every corner and mode | +0.362 ns at ss, +0.147 at tt, +0.064 at ff (registers and ports, func and shift) | R5 |
+| Hold | 50 ps uncertainty, every corner and mode | +0.362 ns at ss, +0.147 at tt, +0.064 at ff (func and shift) | R5 |
 | Paths through the SRAMs | met at ss, tt, ff | estimates: setup into the SRAM pins +4.529 ns at ss and +7.557 at ff, half-cycle read path +2.102 at ss and +3.245 at ff, hold into the SRAM pins +0.407 at ss, +0.207 at tt and +0.139 at ff | R5 |
 | Scan shift | 25 MHz shift, 16 chains | setup +17.39 ns at ss (an SRAM read path, estimate), hold as func; every chain shifts at its length | R5, `make scan-shift` |
 | Block rate | at most 18 cycles a block | 18.00 on the RTL and the final netlist, memory latency 0 to 75 | R5, `make netlist-bench` |
@@ -65,7 +65,7 @@ and netlist come out the same.
 | Release | Layout | Records | Sign-off | Clock power | Total power | clk skew ss / tt / ff | clk insertion ss | Hold buffers |
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | `2c5b41e` | `318c67b` | R4, V1: SIGNOFF PASS, 29 checks with `--release` | 58.5 mW | 262.0 mW | 0.315 / 0.174 / 0.117 ns | 3.64 to 3.96 ns | 1,324 |
-| 1.1 | `5bc7cac` | with run V2 | R5: SIGNOFF OPEN, 28 checks passed, the power goal open | 42.2 mW | 245.9 mW | 0.252 / 0.156 / 0.110 ns | 3.59 to 3.84 ns | 1,549 |
+| 1.1 | `5bc7cac` | `100b61e` | R5: SIGNOFF OPEN, 28 checks passed, the power goal open; V2: SIGNOFF FAIL with `--release` | 42.2 mW | 245.9 mW | 0.252 / 0.156 / 0.110 ns | 3.59 to 3.84 ns | 1,549 |
 
 Release 1.1 is the layout of commit `5bc7cac`: release 1.0's clock tree
 with early leaves of each clock gate merged after the tree and the routed
@@ -77,7 +77,7 @@ top placed against 1.0 takes it unchanged. `make signoff` from a clean clone
 the sign-off command passes but the total power goal, 245.9 mW against
 240 mW, which `signoff/pending` lists together with the own clock power
 target (42.2 mW against 35 mW), after the three tree designs of run T2.
-The release run is run V2. The design is therefore not signed off at its 1.1 power targets. The
+`signoff run signoff/mci.toml --release` on the same clone ended in SIGNOFF FAIL (29 checks passed, run V2, `runs/v2_release.txt`, 66 minutes), since a release run allows nothing open. The design is therefore not signed off at its 1.1 power targets. The
 RTL and the outline are frozen (specification section 7.5): any later RTL
 change needs a reason from a report, a review finding or a failing test.
 

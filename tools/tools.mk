@@ -91,7 +91,8 @@ xcheck:
 	    grep -q "^XCHECK PASS" $(XCHECK_DIR)/xcheck.log && [ $$status -eq 0 ]
 
 # =============================================================================
-# Scan shift through every chain of a placed or routed netlist
+# Scan shift through every chain of a placed or routed netlist, and the core
+# reset after it
 # =============================================================================
 
 # The flops take one unit of clock-to-output here instead of none. The clock
@@ -101,7 +102,7 @@ SCAN_DIR       = $(BUILD)/scan
 SCAN_NETLIST  ?= $(FLOW_DIR)/final.v
 SCAN_CHAINS   ?= $(FLOW_DIR)/reports/scan_chains.txt
 
-.PHONY: scan-shift
+.PHONY: scan-shift scan-reset
 
 scan-shift:
 	mkdir -p $(SCAN_DIR) && rm -f $(SCAN_DIR)/scan.log
@@ -111,6 +112,22 @@ scan-shift:
 	    +chains=$(SCAN_CHAINS) +scan_flops=$$flops > $(SCAN_DIR)/scan.log 2>&1; \
 	    status=$$?; grep -E "^(chain|SCAN) " $(SCAN_DIR)/scan.log; \
 	    [ "$$(grep "^SCAN " $(SCAN_DIR)/scan.log | tail -1)" = "SCAN PASS" ] && [ $$status -eq 0 ]
+
+# Shift, a core reset and idle cycles in func mode, twice, with the SRAM port
+# check bound to every macro and timed at the shift period. A pass needs the
+# verdict, exit status 0 (an $error gives 1) and no port rule error in the
+# log. SCAN_RESET_ARGS holds the bench's plusargs, such as +reset_cycles=0.
+SCAN_RESET_ARGS ?=
+
+scan-reset:
+	mkdir -p $(SCAN_DIR) && rm -f $(SCAN_DIR)/scan_reset.log
+	$(RUN_SIM) --top mci_scan_reset_tb --timescale 1ns/1ps -DFUNCTIONAL '-DUNIT_DELAY=#1' --threads 4 \
+	    $(XCHECK_MODELS) tests/sram_ports/mci_sram_port_check.sv $(SCAN_NETLIST) tests/scan/mci_scan_reset_tb.sv \
+	    +chains=$(SCAN_CHAINS) +period_ns=40 $(SCAN_RESET_ARGS) > $(SCAN_DIR)/scan_reset.log 2>&1; \
+	    status=$$?; grep -E "^(shift|macro|SCAN RESET) " $(SCAN_DIR)/scan_reset.log; \
+	    grep -m 5 "SRAM port rule:" $(SCAN_DIR)/scan_reset.log; \
+	    [ "$$(grep "^SCAN RESET " $(SCAN_DIR)/scan_reset.log | tail -1)" = "SCAN RESET PASS" ] && [ $$status -eq 0 ] \
+	        && ! grep -q "SRAM port rule:" $(SCAN_DIR)/scan_reset.log
 
 # =============================================================================
 # Clock sinks and static IR drop of a layout

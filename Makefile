@@ -344,8 +344,8 @@ signoff-early: $(FLOW_DIR)/6_detail_place.odb
 # full size through routing and GDS, the early sign-off on the placed design,
 # the gate on the final layout, the own checks, the bench on the final
 # netlist, and the final netlist against the RTL
-ci: model-test signoff-function sram-ports gds check-floorplan signoff-early gate scan-shift clock-sinks ir-report \
-    netlist-bench test-checks equiv-final
+ci: model-test signoff-function sram-ports gds check-floorplan signoff-early gate scan-shift scan-reset clock-sinks \
+    ir-report netlist-bench test-checks equiv-final
 
 # =============================================================================
 # Whole sign-off
@@ -362,7 +362,7 @@ clock-skew: clock-sinks
 # show early. Every part runs even when an earlier one fails, and the summary
 # at the end names the parts that passed. SIGNOFF_ARGS goes to the sign-off
 # command, for example --record or --release.
-SIGNOFF_PARTS  := scan-shift xcheck clock-skew ir-report check-floorplan netlist-bench
+SIGNOFF_PARTS  := scan-shift scan-reset xcheck clock-skew ir-report check-floorplan netlist-bench
 SIGNOFF_ARGS   ?=
 
 signoff: gds

@@ -349,7 +349,7 @@ expect "missing shift model" 1 "FAIL cannot run: .*mci_shift_ff.lib" both_modes 
 # Scan shift, clock sinks, IR drop and the netlist bench
 # =============================================================================
 
-expect "scan shift on good and broken chains" 0 "" tests/scan/selftest.sh
+expect "scan shift and reset on good and broken inputs" 0 "" tests/scan/selftest.sh
 expect "clock and IR checks on good and broken inputs" 0 "" tests/checks/selftest_clocks_ir.sh
 expect "netlist bench on a broken netlist" 0 "" tests/netlist/selftest.sh
 

@@ -1,6 +1,6 @@
 #!/bin/bash
 # -----------------------------------------------------------------------------
-# selftest.sh    Scan shift check on good and broken inputs
+# selftest.sh    Scan shift and reset checks on good and broken inputs
 # -----------------------------------------------------------------------------
 
 set -u
@@ -114,6 +114,85 @@ expect "chain 3 one flop longer" 1 "^SCAN FAIL chain 3, chain lengths sum to" "$
 
 { cat "$chains"; echo "16"; } > "$work/unreadable.txt"
 expect "unreadable report line" 1 "^SCAN FAIL chain report line [0-9]+ unreadable" "$run" "$netlist" "$work/unreadable.txt"
+
+# =============================================================================
+# Core reset after scan shift
+# =============================================================================
+
+reset_run="$(dirname "$0")/run_scan_reset.sh"
+
+expect "core reset after shift" 0 "^SCAN RESET PASS$" "$reset_run" "$netlist" "$chains"
+
+# Shifted data leave ports open, and without a core reset they stay open
+expect "no core reset after shift" 1 "^SCAN RESET FAIL SRAM port rule errors \([0-9]+\): .* rule 1" \
+    "$reset_run" "$netlist" "$chains" +reset_cycles=0
+
+# Tie the core reset term of one port gate's enable low. Walk back from the
+# gate through buffers to the OR, and take the input whose buffers and
+# inverters lead back to the core reset synchronizer.
+gate='u_prev_window.g_bank[2].u_bank.u_write_gate.u_cell'
+python3 - "$netlist" "$gate" "$work/no_reset_term.v" <<'EOF'
+import re
+import sys
+
+netlist, gate, out = sys.argv[1:]
+
+lines = open(netlist).read().split("\n")
+start = re.compile(r"^\s*(sky130_fd_sc_hd__\w+)\s+\\?(\S+)\s*\(")
+pin = re.compile(r"\.(\w+)\(\s*\\?([^()]*?)\s*\)")
+single = re.compile(r"__(buf|clkbuf|inv|clkinv)_")
+
+cells = {}
+driver = {}
+index = 0
+while index < len(lines):
+    found = start.match(lines[index])
+    if not found:
+        index += 1
+        continue
+    first = index
+    while not lines[index].rstrip().endswith(");"):
+        index += 1
+    pins = dict(pin.findall(" ".join(lines[first:index + 1])))
+    cell, name = found.groups()
+    cells[name] = (cell, first, index, pins)
+    for output in ("X", "Y"):
+        if output in pins:
+            driver[pins[output]] = name
+    index += 1
+
+def source(net):
+    while net in driver and single.search(cells[driver[net]][0]):
+        net = cells[driver[net]][3]["A"]
+    return cells.get(driver.get(net), ("", 0, 0, {}))
+
+if gate not in cells:
+    sys.exit("no cell %s" % gate)
+enable = driver.get(cells[gate][3]["GATE"])
+while enable and single.search(cells[enable][0]):
+    enable = driver.get(cells[enable][3]["A"])
+cell, first, last, pins = cells.get(enable, ("", 0, 0, {}))
+terms = [name for name in "ABCD" if name in pins and "u_core_reset.second_stage" in source(pins[name])[3].values()]
+if not re.search(r"__or\d_", cell) or len(terms) != 1:
+    sys.exit("no single core reset term on the enable of %s" % gate)
+
+for line in range(first, last + 1):
+    lines[line] = re.sub(r"\.%s\([^()]*\)" % terms[0], ".%s(1'b0)" % terms[0], lines[line])
+open(out, "w").write("\n".join(lines))
+print("%s.%s tied low in the enable of %s, was %s" % (enable, terms[0], gate, pins[terms[0]]))
+EOF
+expect "write gate without its reset term" 1 \
+    "^SCAN RESET FAIL SRAM port rule errors \(1\): u_prev_window\.g_bank\[2\]\.u_bank\.u_macro port 0 rule 1" \
+    "$reset_run" "$work/no_reset_term.v" "$chains"
+
+# Every macro instance removed, so that no port check runs
+awk '/^ *sky130_sram_1kbyte_1rw1r_32x256_8 / { skip = 1 } skip && /\);[[:space:]]*$/ { skip = 0; next } !skip' \
+    "$netlist" > "$work/no_macros.v"
+expect "netlist without macros" 1 "^SCAN RESET FAIL .*0 SRAM macros, not 14" "$reset_run" "$work/no_macros.v" "$chains"
+
+expect "missing netlist for the reset" 1 "^SCAN RESET FAIL" "$reset_run" "$work/none.v" "$chains"
+expect "unreadable report line for the reset" 1 "^SCAN RESET FAIL chain report line [0-9]+ unreadable" \
+    "$reset_run" "$netlist" "$work/unreadable.txt"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

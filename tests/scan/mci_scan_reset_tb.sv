@@ -235,6 +235,7 @@ module mci_scan_reset_tb;
   int                 cycles;
   int                 reset_cycles;
   int                 idle_cycles;
+  int                 late_cycles;
   logic [CHAINS-1:0]  pattern [$];
 
   // One round: shift, the mode change inside the core reset, and idle cycles
@@ -262,12 +263,16 @@ module mci_scan_reset_tb;
     // it would let the shifted core state access one port of a macro while
     // the other is held open. With scan_mode high the core reset follows
     // rst_n at once, and it stays low for the two cycles of the mode change
-    // and for reset_cycles cycles in func mode.
-    if (reset_cycles > 0) rst_n = 1'b0;
+    // and for reset_cycles cycles in func mode. late_cycles moves the fall
+    // of rst_n that many cycles after the fall of scan_en, which the chip
+    // must never do.
+    if (reset_cycles > 0 && late_cycles == 0) rst_n = 1'b0;
     @(negedge clk);
     round = number;
     -> shift_done;
     scan_en = 1'b0;
+    repeat (late_cycles) @(negedge clk);
+    if (reset_cycles > 0) rst_n = 1'b0;
     @(negedge clk);
     scan_mode = 1'b0;
     scan_in = '0;
@@ -289,11 +294,12 @@ module mci_scan_reset_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("reset_cycles=%d", reset_cycles)) reset_cycles = 8;
     if (!$value$plusargs("idle_cycles=%d", idle_cycles)) idle_cycles = 50;
+    if (!$value$plusargs("late_cycles=%d", late_cycles)) late_cycles = 0;
     random_state = seed == 0 ? 32'h1 : seed;
 
     if (faults.size() == 0) begin
-      $display("shift %0d cycles  seed %0d  reset %0d cycles  idle %0d cycles  %0d rounds",
-               cycles, seed, reset_cycles, idle_cycles, ROUNDS);
+      $display("shift %0d cycles  seed %0d  reset %0d cycles  late %0d cycles  idle %0d cycles  %0d rounds",
+               cycles, seed, reset_cycles, late_cycles, idle_cycles, ROUNDS);
       for (int number = 0; number < ROUNDS; number++) run_round(number);
       -> run_done;
       #1;

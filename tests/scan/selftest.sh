@@ -127,6 +127,11 @@ expect "core reset after shift" 0 "^SCAN RESET PASS$" "$reset_run" "$netlist" "$
 expect "no core reset after shift" 1 "^SCAN RESET FAIL SRAM port rule errors \([0-9]+\): .* rule 1" \
     "$reset_run" "$netlist" "$chains" +reset_cycles=0
 
+# A reset that falls one cycle after scan_en lets the shifted core access
+# ports for one edge, so the chip must assert rst_n before leaving shift
+expect "core reset one cycle late" 1 "^SCAN RESET FAIL SRAM port rule errors \([0-9]+\): .* rule 2" \
+    "$reset_run" "$netlist" "$chains" +late_cycles=1
+
 # Tie the core reset term of one port gate's enable low. Walk back from the
 # gate through buffers to the OR, and take the input whose buffers and
 # inverters lead back to the core reset synchronizer.

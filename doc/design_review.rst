@@ -55,7 +55,7 @@ given in the table below.
                 column c and port 0 then writes column c of the same bank         port                                                             test=vectors (run K1)
    G2    med    power-up, scan shift and a core reset just after an access leave  the gate is also enabled while the synchronized core reset is    test=core_reset with the port check active; make
                 a port open, because no edge passes while the selects are high    asserted, and operation after scan shift starts with a core      sram-ports: no_reset_term caught in test=core_reset
-                                                                                  reset                                                            (run K1)
+                                                                                  reset, asserted no later than the fall of scan_en                (run K1); make scan-reset on the final netlist (run K2)
    G3    low    the predicted saving did not add up and left out the trailing     prediction worked from the measured select activity of the       run E1 (prediction) against sign-off's power_mw of
                 edges of G1                                                       sign-off workload, marked as an estimate on the typical-only     run R6
                                                                                   SRAM view

@@ -295,6 +295,14 @@ of its own. The rules of the specification, section 5.2, are:
   (``rst_n`` held low with ``clk`` running, as above). Shift leaves the SRAM
   ports in any state, and the clock edges that the SRAM port gates pass
   during the reset close them (specification, section 5.5).
+- ``rst_n`` must fall no later than the cycle in which ``scan_en`` falls,
+  and stay low until ``scan_mode`` has fallen. A clock edge with
+  ``scan_en`` low and the core out of reset runs the core on its shifted
+  state. In the simulation of the final netlist such an edge accessed one
+  port of an SRAM while the other was held open (``make scan-reset``). The
+  block has no capture mode. A capture cycle of an ATPG pattern set would
+  run the core in the same way, so it would need the SRAM selects held
+  inactive, which the RTL does not do.
 
 In shift both resets are held inactive (high) by the tester, and
 ``scan_mode`` bypasses the synchronizers.

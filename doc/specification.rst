@@ -420,10 +420,14 @@ The block has two modes.
 Every flop is a scan flop on one of 16 chains (15 on ``clk``, 1 on ``pclk``).
 Clock gates take ``scan_en`` on their test enable.
 
-Functional operation after scan shift must start with a core reset. In shift
-the SRAM port gates are open and the macros sample shifted selects, so a port
-can be left open when shift ends, and only the edges that the gates pass
-during the reset close it (section 5.5).
+Functional operation after scan shift must start with a core reset, and
+``rst_n`` must be asserted no later than the clock cycle in which ``scan_en``
+falls. In shift the SRAM port gates are open and the macros sample shifted
+selects, so a port can be left open when shift ends, and only the edges that
+the gates pass during the reset close it (section 5.5). An edge with
+``scan_en`` low outside the reset runs the core on its shifted state, which
+can access one port of a macro while the other is held open. The block has
+no capture mode.
 
 5.5 SRAM port clocks
 --------------------

@@ -93,6 +93,11 @@ itself (gatesim). Each own check is shown to fail on a broken input by
    ``make scan-shift``            a pseudo-random pattern through each of the 16 chains of
                                   ``final.v`` in shift mode, compared at ``scan_out`` after
                                   exactly the chain's length
+   ``make scan-reset``            pseudo-random data and then their complement shifted into
+                                  every chain of ``final.v``, ``rst_n`` asserted while
+                                  ``scan_en`` is still 1 and held 8 cycles, then 50 idle
+                                  cycles, with the SRAM port check bound to each macro at
+                                  the 40 ns shift period
    ``make xcheck``                four-state simulation of the RTL, no control output unknown
                                   during or after each reset
    ``make equiv-final``           ``final.v`` proved equal to the RTL from reset, scan outputs
@@ -149,6 +154,10 @@ The following weaknesses are known and not closed by a test.
   files is fixed, so its runs go without the port check. The sign-off
   command's bench, gatesim and mutant runs, the netlist bench and ``make
   sram-ports`` carry it.
-* Scan shift followed by a core reset is not simulated with the port check,
-  since no bench run enters scan mode. The gates' opening in shift and the
-  reset after it rest on the specification's rule and on the core reset runs.
+* ``make scan-reset`` runs one seed and one order of the mode change, with
+  ``presetn`` held high and cell models without delay. Its rule 1 counts
+  any stretch of more than 60 ns without a port edge, so a test program
+  that pauses between shift and reset cannot be judged by it (run K2).
+* Capture cycles are not simulated. A capture cycle runs the core on its
+  shifted state, which can break the SRAM port rule (integration notes,
+  section 6).

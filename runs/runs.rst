@@ -40,6 +40,7 @@ hand-off run compares the timing models with flat timing of the block.
    R6    r6_signoff              GDS, sign-off  -0.146    -0.567   passed  46 edges  not run 6.41 mm2 die      SIGNOFF FAIL, ss setup
    H4    h4_handoff              hand-off views                                                                arcs within 11.0 ps, pins as 1.0
    R7    r7_signoff              GDS, sign-off  +0.104    0.00     +0.055  46 edges  0       6.41 mm2 die      SIGNOFF PASS, 224.0 mW
+   K2    k2_scan_reset           netlist bench                                                                 ports closed by the reset
    ===== ======================= ============== ========= ======== ======= ========= ======= ================= ============================
 
 [1] The flow's own slack of the kept design at ss and ff (``make gate``), not

@@ -41,7 +41,7 @@ marked so.
 | Static IR drop | within 3% per rail, 3.5 mW per macro | 0.76% (13.6 mV) at sign-off, an estimate on the SRAMs' typical view; own check VDD 1.49%, VSS 1.13% | R7, `make ir-report` |
 | Clock tree | SRAM pins with their staging flops; skew 0.28 ns | SRAM pins within the flops' range; skew 0.246 ns at ss, 0.176 at tt, 0.133 at ff; insertion 3.67 to 3.91 ns at ss, no later than release 1.0's 3.96; clock-pin slew 137 ps at tt (sign-off) | R7, T3, `make clock-sinks` |
 | Hold repair | fewer than 3,000 hold buffers | 1,025 | T3, R7 |
-| SRAM port rule | every bench run, on the RTL and netlists | port-control model bound to every macro; bad gates caught (`make sram-ports`) | K1, R7 |
+| SRAM port rule | every bench run, on the RTL and netlists | port-control model bound to every macro; bad gates caught (`make sram-ports`); every port closed by the core reset after scan shift on the final netlist (`make scan-reset`) | K1, K2, R7 |
 | Clock power | at most 35 mW on the sign-off workload at tt | 40.8 mW, listed open (42.2 mW in release 1.1) | T3, `make clock-power` |
 | Power | at most 240 mW on the sign-off workload at tt | 223.98 mW, 89.2 mW of it in the macros and 40.2 mW in the clock network at sign-off (245.9 mW in release 1.1); estimates on the SRAMs' typical view | E1, R7 |
 | Bench | every run passes on the RTL and the final netlist | 12 of 12 on the RTL, all 12 again on the final netlist (gatesim) | R7 |
@@ -102,7 +102,8 @@ early sign-off on the placed design, the gate on the final layout against
 `signoff/pending` (an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro, an unconnected supply, an unrouted net, or a
 router violation or negative slack that the open items do not list fails
-it), the scan shift, clock skew and IR checks, the bench on the final
+it), the scan shift, the core reset after scan shift with the SRAM port
+check, the clock skew and IR checks, the bench on the final
 netlist, the own checks on broken inputs, and the proof of the final netlist
 against the RTL. A clock skew miss that `signoff/pending` lists is reported
 and not counted here.
@@ -117,7 +118,8 @@ a clean clone `make ci` took 53.0 minutes on this machine at commit
 The whole sign-off is `make signoff`. It builds the design to GDS, then runs
 the project's own checks and last the sign-off command whole, with
 `signoff run signoff/mci.toml --out build/signoff-make/whole`. The own checks
-are the scan shift, the four-state reset check, the clock skew at each
+are the scan shift, the core reset after scan shift, the four-state reset
+check, the clock skew at each
 corner without the open items (`make clock-skew`), the IR check, the
 floorplan check and the bench on the final netlist. Every part runs even
 when an earlier one fails, and the last lines list the parts that passed and
@@ -142,6 +144,7 @@ fails `make clock-skew`, and with it `make signoff`, whatever
 | `make sram-ports` | the bench with the SRAM port-control model on the RTL, and on two bad port gates that it must catch |
 | `make netlist-bench` | latency and block rate over every phase and the vector corners, on the RTL and the final netlist |
 | `make scan-shift` | a pattern through each of the 16 chains of the final netlist |
+| `make scan-reset` | scan shift, then the core reset and idle cycles on the final netlist, with the SRAM port check on every macro |
 | `make clock-sinks`, `make ir-report` | clock skew and insertion delay at each corner, static drop of each rail |
 | `make clock-power` | clock network power at tt by cell class, on the last whole sign-off run's workload activity |
 | `make xcheck` | four-state check of the control outputs around each reset |

@@ -85,7 +85,8 @@ kind of path in mode func from the sign-off's timing reports.
    ==================================== ========= ========= =========
 
 The half-cycle read path at ss lost 0.50 ns against run R5 (+2.102 ns).
-Its cause was not traced. The SRAM clock pins, now behind their port gates,
+Its cause was traced afterwards to the read data wire of the worst path
+(``runs/r8_signoff.rst``, section 2). The SRAM clock pins, now behind their port gates,
 stay within the flops' range at every corner (run T3). The hold into the
 SRAM pins at ff gained 10 ps.
 
@@ -98,4 +99,5 @@ SRAM pins at ff gained 10 ps.
   +0.055 ns against +0.064 ns: both meet, with less margin. The flow's own
   worst was +0.38 ns and +0.05 ns (``make gate``). Setup at ss was reached
   only with the last routed repair's margin of run R6.
-- The release run was not made.
+- The release run was not made after this run. One started after run R8
+  was cut off in its DRC step (``runs/r8_signoff.rst``).

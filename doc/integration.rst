@@ -23,6 +23,9 @@ Figures measured on the layout name the run that gave them, from the table
 of runs. This edition is for release 1.2. Run R7 is the whole sign-off of
 the layout that ``make gds`` builds at commit ``3dd8642``, run H4 is ``make
 handoff-check`` on that same layout, and run T3 records its clock tree.
+Runs R8 and R9 rebuilt the same layout from clean clones and gave the same
+sign-off figures, and run V3 is its release run (SIGNOFF PASS with
+``--release``).
 When the layout changes, these are run again and the tables below renewed.
 Release 1.1's figures stand in runs R5, H3 and T2, and release 1.0's in
 runs R4, H2 and T1.

@@ -100,4 +100,5 @@ SRAM pins at ff gained 10 ps.
   worst was +0.38 ns and +0.05 ns (``make gate``). Setup at ss was reached
   only with the last routed repair's margin of run R6.
 - The release run was not made after this run. One started after run R8
-  was cut off in its DRC step (``runs/r8_signoff.rst``).
+  was cut off in its DRC step (``runs/r8_signoff.rst``). The one made after
+  run R9, on the same layout, passed (run V3, ``runs/r9_signoff.rst``).

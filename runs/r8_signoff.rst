@@ -23,8 +23,8 @@ A release run (``signoff run signoff/mci.toml --release -j 14``) was
 started on the same clone after run R8. It passed its checks up to LVS and
 was cut off in its DRC step when the machine was shut down, so it gave no
 verdict and is not counted. Its log and run R8's build folder were lost
-with the machine. The release run has to be made again, after a new
-clean-clone sign-off.
+with the machine. The release run was made again after a new clean-clone
+sign-off, run R9, and passed (run V3, ``runs/r9_signoff.rst``).
 
 The layout is that of run R7. The flow rebuilt the final DEF, database and
 netlist of commit ``3dd8642`` bit for bit, since no file that the flow reads

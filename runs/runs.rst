@@ -42,6 +42,8 @@ hand-off run compares the timing models with flat timing of the block.
    R7    r7_signoff              GDS, sign-off  +0.104    0.00     +0.055  46 edges  0       6.41 mm2 die      SIGNOFF PASS, 224.0 mW
    K2    k2_scan_reset           netlist bench                                                                 ports closed by the reset
    R8    r8_signoff              GDS, sign-off  +0.104    0.00     +0.055  46 edges  0       6.41 mm2 die      SIGNOFF PASS, one invocation
+   R9    r9_signoff              GDS, sign-off  +0.104    0.00     +0.055  46 edges  0       6.41 mm2 die      SIGNOFF PASS, scan reset in
+   V3    v3_release.txt          release run    +0.104    0.00     +0.055  46 edges  0       6.41 mm2 die      SIGNOFF PASS with --release
    ===== ======================= ============== ========= ======== ======= ========= ======= ================= ============================
 
 [1] The flow's own slack of the kept design at ss and ff (``make gate``), not

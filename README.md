@@ -18,7 +18,10 @@ The table gives each target of the specification for release 1.2, the
 figure measured and the run that made it (records under `runs/`, table in
 `runs/runs.rst`). Layout and sign-off figures come from run R7, `make
 signoff` with `--record` on a clean clone at commit `3dd8642`; its report
-excerpt is `runs/r7_signoff.txt` and its record `runs/signoff.csv`. Clock tree figures come from run T3. Figures that rest
+excerpt is `runs/r7_signoff.txt` and its record `runs/signoff.csv`. Runs R8
+and R9 rebuilt the same layout from clean clones, each in one invocation of
+`make signoff` with `--record`, and gave the same figures; run V3 is the
+release run on the clone of run R9. Clock tree figures come from run T3. Figures that rest
 on the SRAMs' typical-only timing and power views are estimates and are
 marked so.
 
@@ -48,7 +51,7 @@ marked so.
 | Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | R7 |
 | Mutants | 26 of 30 and 14 of 20 caught | 100% and 95% caught (listed in `doc/verification.rst`) | R7 |
 | Equivalence | final netlist equals the RTL | proved (`make equiv-final`) and passed at sign-off (equiv, rtl) | R7 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed | R7 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed; SIGNOFF PASS with `--release`, 30 checks (the record check added) | R7, R8, R9, V3 |
 
 The placed count fell from release 1.1's 62,937 as the hold buffers fell
 from 1,549 to 1,025 and the delay cells on routed leaves from 544 to
@@ -66,7 +69,7 @@ and netlist come out the same.
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | `2c5b41e` | `318c67b` | R4, V1: SIGNOFF PASS, 29 checks with `--release` | 58.5 mW | 262.0 mW | 0.315 / 0.174 / 0.117 ns | 3.64 to 3.96 ns | 1,324 |
 | 1.1 | `5bc7cac` | `100b61e` | R5: SIGNOFF OPEN, 28 checks passed, the power goal open; V2: SIGNOFF FAIL with `--release` | 42.2 mW | 245.9 mW | 0.252 / 0.156 / 0.110 ns | 3.59 to 3.84 ns | 1,549 |
-| 1.2 | `3dd8642` | `3c510d0` | R7: SIGNOFF PASS, 29 checks; release run not yet made | 40.8 mW | 224.0 mW | 0.246 / 0.176 / 0.133 ns | 3.67 to 3.91 ns | 1,025 |
+| 1.2 | `3dd8642` | `3c510d0` | R7, R8, R9: SIGNOFF PASS, 29 checks; V3: SIGNOFF PASS with `--release`, 30 checks | 40.8 mW | 224.0 mW | 0.246 / 0.176 / 0.133 ns | 3.67 to 3.91 ns | 1,025 |
 
 Release 1.2 is the layout of commit `3dd8642`. Each SRAM port's clock is
 gated in the bank wrapper on the port's select, the select's copy from the
@@ -80,9 +83,11 @@ stays earlier than release 1.0's (run T3). `make signoff` from a clean clone
 with `--record` (run R7) passes every own check and ends in **SIGNOFF
 PASS** with 29 checks passed, so release 1.2 is signed off at its targets.
 Only the project's own clock power target (40.8 mW against 35 mW) stays
-open in `signoff/pending`. The release run
-(`signoff run signoff/mci.toml --release`) has not been made on this layout
-yet.
+open in `signoff/pending`. `make signoff SIGNOFF_ARGS=--record` as one
+invocation on a clean clone at commit `06dd02c` (run R9) passed every own
+check, the core reset after scan shift among them, and exited with status
+0, and the release run (`signoff run signoff/mci.toml --release`) on the
+same clone passed as well (run V3).
 
 Release 1.1 (runs R5 and V2) missed the total power goal, and release 1.0
 (run R4) the clk skew at ss. Chip integration takes the views of `make
@@ -112,8 +117,8 @@ The early sign-off (`make signoff-early`) runs `signoff run --early` on
 `build/flow/6_detail_place.def`, which judges the lock, the constraints and
 the taps in the func and shift modes. Its best verdict is SIGNOFF PARTIAL,
 and CI fails on any other verdict or when either mode was not judged. From
-a clean clone `make ci` took 53.0 minutes on this machine at commit
-`3dd8642`, with a whole sign-off run going on beside it.
+a clean clone `make ci` took 31.6 minutes on this machine at commit
+`06dd02c`, with a whole sign-off run (R9) going on beside it.
 
 The whole sign-off is `make signoff`. It builds the design to GDS, then runs
 the project's own checks and last the sign-off command whole, with
@@ -163,7 +168,7 @@ resets and the interfaces, with the run behind each figure, and
 
 The project needs the `signoff` command, which is the sign-off of record; only
 its SIGNOFF PASS signs the design off. `signoff run signoff/mci.toml` runs it
-whole (71 minutes in run R4, most of it in the DRC deck); what it does not pass
+whole (40 minutes in run R9 with `-j 14`, about 65 minutes in run R8); what it does not pass
 stands in `signoff/pending`. Synthesis, layout, four-state simulation and
 equivalence run on the tools that `tools/README.rst` names; OpenROAD draws
 the pictures, KLayout merges the GDS, Verilator runs the bench and Debian's

@@ -69,7 +69,7 @@ and netlist come out the same.
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | `2c5b41e` | `318c67b` | R4, V1: SIGNOFF PASS, 29 checks with `--release` | 58.5 mW | 262.0 mW | 0.315 / 0.174 / 0.117 ns | 3.64 to 3.96 ns | 1,324 |
 | 1.1 | `5bc7cac` | `100b61e` | R5: SIGNOFF OPEN, 28 checks passed, the power goal open; V2: SIGNOFF FAIL with `--release` | 42.2 mW | 245.9 mW | 0.252 / 0.156 / 0.110 ns | 3.59 to 3.84 ns | 1,549 |
-| 1.2 | `3dd8642` | `3c510d0` | R7, R8, R9: SIGNOFF PASS, 29 checks; V3: SIGNOFF PASS with `--release`, 30 checks | 40.8 mW | 224.0 mW | 0.246 / 0.176 / 0.133 ns | 3.67 to 3.91 ns | 1,025 |
+| 1.2 | `3dd8642` | `3c510d0`, `c14cc90` | R7, R8, R9: SIGNOFF PASS, 29 checks; V3: SIGNOFF PASS with `--release`, 30 checks | 40.8 mW | 224.0 mW | 0.246 / 0.176 / 0.133 ns | 3.67 to 3.91 ns | 1,025 |
 
 Release 1.2 is the layout of commit `3dd8642`. Each SRAM port's clock is
 gated in the bank wrapper on the port's select, the select's copy from the

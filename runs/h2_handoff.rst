@@ -2,9 +2,9 @@
 .. h2_handoff.rst    Hand-off views of the kept clock tree
 .. ----------------------------------------------------------------------------
 
-============================================
+=============================================
 Run H2: hand-off views of the kept clock tree
-============================================
+=============================================
 
 1. Result
 =========

@@ -2,9 +2,9 @@
 .. r4_signoff.rst    Whole sign-off of the leaf-based clock tree
 .. ----------------------------------------------------------------------------
 
-=================================================
+===================================================
 Run R4: whole sign-off of the leaf-based clock tree
-=================================================
+===================================================
 
 1. Result
 =========

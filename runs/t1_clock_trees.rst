@@ -2,9 +2,9 @@
 .. t1_clock_trees.rst    Clock tree designs and scan order for hold
 .. ----------------------------------------------------------------------------
 
-=================================================
+==================================================
 Run T1: clock tree designs and scan order for hold
-=================================================
+==================================================
 
 1. Result
 =========

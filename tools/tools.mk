@@ -59,24 +59,32 @@ synth-lane: $(KIT_DIR)/lef.list
 # so it runs in the real folder behind build/, with its inputs one level down.
 EQUIV_DIR      = $(realpath $(BUILD))/synth/equiv
 
-equiv-synth: $(NETLIST)
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+# equiv_synth FILES, NETLIST, STAGES, FOLDER: the netlist against the RTL
+# of FILES, with synthesis's stage hints
+define equiv_synth
+	rm -rf $(4) && mkdir -p $(4)/in
 	$(SYNTH_TOOL) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(KIT_LIBERTY)) \
-	    --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(DESIGN_FILES) \
-	    > $(EQUIV_DIR)/ref.log 2>&1
-	cp $(NETLIST) $(EQUIV_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	tools/eqcheck_job.sh $(DESIGN_TOP) $(KIT_DIR)/liberty_ss_100C_1v60.list > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(RUN_EQUIV) job.yaml > equiv.log 2>&1; \
+	    --findings $(4)/in/ref.found -o $(4)/in/ref.v $(1) \
+	    > $(4)/ref.log 2>&1
+	cp $(2) $(4)/in/net.v
+	cp -r $(3) $(4)/in/stages
+	tools/eqcheck_job.sh $(DESIGN_TOP) $(KIT_DIR)/liberty_ss_100C_1v60.list > $(4)/job.yaml
+	cd $(4) && $(RUN_EQUIV) job.yaml > equiv.log 2>&1; \
 	    status=$$?; tail -2 equiv.log; exit $$status
+endef
+
+equiv-synth: $(NETLIST)
+	$(call equiv_synth,$(DESIGN_FILES),$(NETLIST),$(SYNTH_DIR)/stages,$(EQUIV_DIR))
 
 # =============================================================================
 # Four-state check of the control outputs after each reset
 # =============================================================================
 
-# XCHECK_FILES may name another RTL list, as the checks' bad input does
+# XCHECK_FILES may name another RTL list, as the checks' bad input does, or a
+# netlist, with +scan_data in XCHECK_ARGS
 XCHECK_DIR     = $(BUILD)/xcheck
 XCHECK_FILES  ?= $(DESIGN_FILES)
+XCHECK_ARGS   ?=
 XCHECK_MODELS  = tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
                  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
                  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
@@ -86,7 +94,7 @@ XCHECK_MODELS  = tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
 xcheck:
 	mkdir -p $(XCHECK_DIR)
 	$(RUN_SIM) --top mci_xcheck_tb --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --threads 2 \
-	    $(XCHECK_MODELS) $(XCHECK_FILES) tests/xcheck/mci_xcheck_tb.sv > $(XCHECK_DIR)/xcheck.log 2>&1; \
+	    $(XCHECK_MODELS) $(XCHECK_FILES) tests/xcheck/mci_xcheck_tb.sv $(XCHECK_ARGS) > $(XCHECK_DIR)/xcheck.log 2>&1; \
 	    status=$$?; grep -m 3 "XCHECK" $(XCHECK_DIR)/xcheck.log; \
 	    grep -q "^XCHECK PASS" $(XCHECK_DIR)/xcheck.log && [ $$status -eq 0 ]
 
@@ -189,12 +197,18 @@ EQUIV_FINAL_DIR = $(realpath $(BUILD))/flow/equiv
 
 .PHONY: equiv-final
 
-equiv-final: $(FLOW_DIR)/final.odb equiv-synth
-	rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
-	$(PYTHON) scripts/remove_ports.py $(NETLIST) --top $(DESIGN_TOP) --port scan_out \
-	    > $(EQUIV_FINAL_DIR)/in/synth.v
-	$(PYTHON) scripts/remove_ports.py $(FLOW_DIR)/final.v --top $(DESIGN_TOP) --port scan_out \
-	    > $(EQUIV_FINAL_DIR)/in/net.v
-	tools/eqcheck_netlists_job.sh $(DESIGN_TOP) $(KIT_DIR)/liberty_ss_100C_1v60.list > $(EQUIV_FINAL_DIR)/job.yaml
-	cd $(EQUIV_FINAL_DIR) && $(RUN_EQUIV) job.yaml > equiv.log 2>&1; \
+# equiv_final SYNTHESIZED, FINAL, FOLDER: the final netlist against the
+# synthesized one, register by register
+define equiv_final
+	rm -rf $(3) && mkdir -p $(3)/in
+	$(PYTHON) scripts/remove_ports.py $(1) --top $(DESIGN_TOP) --port scan_out \
+	    > $(3)/in/synth.v
+	$(PYTHON) scripts/remove_ports.py $(2) --top $(DESIGN_TOP) --port scan_out \
+	    > $(3)/in/net.v
+	tools/eqcheck_netlists_job.sh $(DESIGN_TOP) $(KIT_DIR)/liberty_ss_100C_1v60.list > $(3)/job.yaml
+	cd $(3) && $(RUN_EQUIV) job.yaml > equiv.log 2>&1; \
 	    status=$$?; tail -2 equiv.log; exit $$status
+endef
+
+equiv-final: $(FLOW_DIR)/final.odb equiv-synth
+	$(call equiv_final,$(NETLIST),$(FLOW_DIR)/final.v,$(EQUIV_FINAL_DIR))

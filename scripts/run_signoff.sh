@@ -3,17 +3,20 @@
 # run_signoff.sh    Own checks and the whole sign-off run
 # -----------------------------------------------------------------------------
 
-# run_signoff.sh [--out DIR] TARGET.. [-- ARGUMENTS..]: the make targets in
-# order, then with --out the sign-off run, which takes the arguments
+# run_signoff.sh [--run CONFIG DIR].. TARGET.. [-- ARGUMENTS..]: the make
+# targets in order, then one sign-off run for each --run, one after the
+# other, each taking the arguments
 
 set -u
 cd "$(dirname "$0")/.."
 
-out=""
-if [ "${1:-}" = "--out" ]; then
-    out=$2
-    shift 2
-fi
+configs=()
+outs=()
+while [ "${1:-}" = "--run" ]; do
+    configs+=("$2")
+    outs+=("$3")
+    shift 3
+done
 targets=()
 while [ $# -gt 0 ] && [ "$1" != "--" ]; do
     targets+=("$1")
@@ -50,21 +53,24 @@ done
 # =============================================================================
 
 # Only SIGNOFF PASS signs the design off, so OPEN and PARTIAL fail here
-if [ -n "$out" ]; then
-    echo "=== sign-off run"
+for index in "${!configs[@]}"; do
+    config=${configs[$index]}
+    out=${outs[$index]}
+    name=$(basename "$config" .toml)
+    echo "=== sign-off run $name"
     mkdir -p "$(dirname "$out")"
     rm -f "$out/report.json"
-    "${SIGNOFF:-signoff}" run signoff/mci.toml --out "$out" "$@" 2>&1 | tee "$out.log"
+    "${SIGNOFF:-signoff}" run "$config" --out "$out" "$@" 2>&1 | tee "$out.log"
     status=${PIPESTATUS[0]}
     verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
                   "$out/report.json" 2>/dev/null)
     verdict=${verdict:-none}
     if [ "$status" -eq 0 ] && [ "$verdict" = PASS ]; then
-        record "sign-off run" "passed, SIGNOFF $verdict" passed
+        record "sign-off $name" "passed, SIGNOFF $verdict" passed
     else
-        record "sign-off run" "FAILED, verdict $verdict, exit $status" failed
+        record "sign-off $name" "FAILED, verdict $verdict, exit $status" failed
     fi
-fi
+done
 
 # =============================================================================
 # Summary
@@ -78,9 +84,9 @@ joined() {
 }
 
 echo
-printf '%-16s %s\n' Part Result
+printf '%-20s %s\n' Part Result
 for index in "${!parts[@]}"; do
-    printf '%-16s %s\n' "${parts[$index]}" "${results[$index]}"
+    printf '%-20s %s\n' "${parts[$index]}" "${results[$index]}"
 done
 echo
 echo "Passed: $(joined "${passed[@]}")"

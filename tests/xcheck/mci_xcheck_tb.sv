@@ -66,13 +66,18 @@ module mci_xcheck_tb;
     .scan_out      (scan_out)
   );
 
+  // In a netlist scan_out is each chain's last flop, which has no reset, so
+  // +scan_data leaves it out
+  bit scan_data;
+  initial scan_data = $test$plusargs("scan_data");
+
   // Control outputs
   // Payload outputs (address, length, data) are judged only under their
   // valid, as the protocols allow, so they are left out here.
   task automatic check(input string when);
     logic [9:0] control;
     control = {m_axi_arvalid, m_axi_rready, vec_ready, m_axis_tvalid, m_axis_tlast,
-               m_axis_tuser, apb_pready, apb_pslverr, irq, ^scan_out};
+               m_axis_tuser, apb_pready, apb_pslverr, irq, scan_data ? 1'b0 : ^scan_out};
     if ($isunknown(control)) begin
       $display("XCHECK FAIL %s: arvalid %b rready %b vec_ready %b tvalid %b tlast %b tuser %b pready %b pslverr %b irq %b scan_out %h",
                when, m_axi_arvalid, m_axi_rready, vec_ready, m_axis_tvalid, m_axis_tlast,

@@ -375,8 +375,8 @@ $(ECO_FLOW_DIR)/$(1).inputs: FORCE | $(3)
 $(ECO_FLOW_DIR)/$(1).odb: $(ECO_FLOW_DIR)/$(1).inputs | $(3)
 	@mkdir -p $(ECO_FLOW_DIR)/logs
 	@rm -f $(ECO_FLOW_DIR)/$(1).odb $(ECO_FLOW_DIR)/$(1).def
-	$(ECO_ENV) $$(RUN_PNR) eco/class3/$(2).tcl > $(ECO_FLOW_DIR)/logs/$(1).log 2>&1 \
-	    || { tail -20 $(ECO_FLOW_DIR)/logs/$(1).log; exit 1; }
+	ECO_STAGE=$(1) ECO_PREVIOUS=$(notdir $(basename $(3))) $(ECO_ENV) $$(RUN_PNR) eco/class3/$(2).tcl \
+	    > $(ECO_FLOW_DIR)/logs/$(1).log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/logs/$(1).log; exit 1; }
 endef
 
 # route ROUTED, PLACED, NETS, MORE: routes the nets listed in PLACED's
@@ -402,8 +402,10 @@ $(eval $(call eco_stage,eco_1_netlist,netlist,$(ECO_FLOW_DIR)/0_start.odb,$(ECO_
 $(eval $(call eco_stage,eco_2_place,place,$(ECO_FLOW_DIR)/eco_1_netlist.odb))
 $(eval $(call eco_route,eco_3_route,eco_2_place,eco_changed_nets_place.txt))
 $(eval $(call eco_stage,eco_4_repair,repair,$(ECO_FLOW_DIR)/eco_3_route.odb))
-$(eval $(call eco_route,eco_5_route,eco_4_repair,eco_changed_nets_repair.txt))
-$(eval $(call eco_stage,final,finish,$(ECO_FLOW_DIR)/eco_5_route.odb))
+$(eval $(call eco_route,eco_5_route,eco_4_repair,eco_changed_nets_eco_4_repair.txt))
+$(eval $(call eco_stage,eco_6_repair,repair,$(ECO_FLOW_DIR)/eco_5_route.odb))
+$(eval $(call eco_route,eco_7_route,eco_6_repair,eco_changed_nets_eco_6_repair.txt))
+$(eval $(call eco_stage,final,finish,$(ECO_FLOW_DIR)/eco_7_route.odb))
 
 $(ECO_FLOW_DIR)/final.gds.inputs: FORCE | $(ECO_FLOW_DIR)/final.odb
 	$(call stamp,$(ECO_FLOW_DIR)/final.def flow/stream_gds.py $(KIT_DIR)/lef.list $(KIT_DIR)/gds.list)
@@ -460,7 +462,7 @@ eco-overflow: $(ECO_FLOW_DIR)/final.odb
 
 eco-changes: $(ECO_FLOW_DIR)/final.odb
 	$(PYTHON) scripts/eco_changes.py --start $(FLOW_DIR)/final.def --eco $(ECO_FLOW_DIR)/final.def \
-	    --changed $(ECO_FLOW_DIR)/reports/eco_changed_nets_repair.txt | tee $(ECO_FLOW_DIR)/reports/eco_changes.txt
+	    --changed $(ECO_FLOW_DIR)/reports/eco_changed_nets_eco_6_repair.txt | tee $(ECO_FLOW_DIR)/reports/eco_changes.txt
 
 # =============================================================================
 # Own checks of the ECO layout

@@ -61,6 +61,33 @@ given in the table below.
                                                                                   SRAM view
    ===== ====== ================================================================= ================================================================ =========================================================
 
+Release 1.3 changes the register map and the released layout by a
+functional ECO, so the plan of the ECO was reviewed in the same way before
+any design work, against the requirements, the plan and the sign-off
+command's notes on its frozen and equivalence checks and on ECOs. The
+function was found sound. The findings on how the ECO is carried out are
+given in the table below.
+
+.. table:: Review findings of release 1.3
+
+   ===== ====== ================================================================= ================================================================ =========================================================
+   No.   Sev.   Failing case                                                      Fix                                                              Test or run
+   ===== ====== ================================================================= ================================================================ =========================================================
+   F1    high   an incremental route of release 1.2's layout also reroutes        only the changed nets are routed, every other net's wires held   nets rerouted against the ceiling in the ECO records
+                neighbours and the clk trunks, so nets rerouted exceeds a         as special wires in a session of their own and the routes        (runs C1 to C4; C2 routed incrementally and moved 393
+                ceiling drawn from the patch and closed paths change              spliced back; the ceiling counts the changed nets alone          neighbours, 12 of them clock nets); frozen, slack and
+                                                                                                                                                   clocks checks at sign-off of the ECO layout
+   F2    high   a new flop hung on the nearest clk leaf may sit behind a gate     each new flop takes its sibling's clock net and is placed        equivalence of the ECO netlist with the patched RTL
+                that is off in the start_go cycle, so a mid-frame write of bit    beside it                                                        (make eco-equiv, sign-off equiv and rtl); the registers
+                12 never reaches the next frame; only the netlist shows it                                                                         run's mid-frame write of bit 12 on the ECO netlist
+                                                                                                                                                   (sign-off gatesim)
+   F3    med    CI would grow by synthesis, an ECO route and its equivalence,     the repair uses release 1.2's routed repair settings, so every   CI time in the README; make signoff from a clean clone
+                and a repair on sign-off's parasitics needs a whole sign-off      build gives the same layout; CI applies the patch and runs the   with both configurations
+                run first                                                         ECO's model tests and bench, make signoff the rest
+   F4    med    an upsized start cell at 56% utilization shifts a neighbour, so   start cells are dont_touch and locked during the repair, with    cells_moved and cells_resized of the frozen check on the
+                the frozen placement check fails                                  targets of no start cell moved or resized                        ECO layout, both 0
+   ===== ====== ================================================================= ================================================================ =========================================================
+
 2. Checked and kept
 ===================
 

@@ -376,7 +376,11 @@ final netlist (run R7, ``make netlist-bench``).
 
 The register port is APB3 on ``pclk`` with a 12-bit byte address, and
 ``irq`` is a level on ``pclk``. The register map is in the port description,
-section 5.
+section 5. From release 1.3 on, CONFIDENCE bit 12 (CLASS3_FALLBACK) makes
+every class 3 block of the frames that follow take the fallback alone. It
+is written, refused and sampled at START as CONF_LOW is, and like the rest
+of CONFIDENCE it has no reset, so software must write it before the first
+START. In release 1.2 a write with bit 12 set is refused.
 
 8. Test mode
 ============
@@ -403,8 +407,22 @@ budget so that each chain's first flop keeps its checks, and ``scan_out`` is
 a false path. A pattern shifts through each
 chain of the final netlist at its length (run R7, ``make scan-shift``).
 
-9. Not checked
-==============
+9. Releases 1.2 and 1.3
+=======================
+
+Release 1.3 is release 1.2's routed layout changed by a functional ECO
+(specification, section 7.6). Every cell of release 1.2 keeps its place,
+orientation and size, and the outline, pins, supply grid and macros stay,
+so the abstract is pin for pin that of release 1.0 and a chip top placed
+against release 1.2 takes release 1.3 unchanged. The ECO adds gates and two
+flops in free sites and removes gates, so it changes the base layers as well
+as the metals, and every mask of the block is new. A metal-only ECO would
+need spare cells placed in the base layers beforehand, and release 1.2 has
+none. A later change that must keep the base layers therefore needs a base
+release with spare cells first.
+
+10. Not checked
+===============
 
 - No ATPG was run and there is no fault coverage figure. The chains were
   only shifted.

@@ -110,7 +110,7 @@ refused with ``apb_pslverr`` and has no effect, and its read data is 0.
    0x018   PITCH          RW     line pitch in bytes, bits 15:5, other bits 0
    0x01C   SIZE           RW     bits 4:0 TILES (1 to 30), bits 15:8 ROWS (1 to 135)
    0x020   PHASE          RW     bits 3:0 k (0 to 8)
-   0x024   CONFIDENCE     RW     bits 5:0 CONF_LOW, bits 9:8 CONF_SLOPE
+   0x024   CONFIDENCE     RW     bits 5:0 CONF_LOW, bits 9:8 CONF_SLOPE, bit 12 CLASS3_FALLBACK (release 1.3 on)
    0x030   AXI_ERRORS     R      bits 15:0, error beats of the last completed frame
    0x034   CLASS3_COUNT   R      bits 15:0, class 3 records of the last completed frame
    0x038   LATENCY        R      bits 7:0 least, bits 15:8 greatest block latency of the last completed frame
@@ -122,6 +122,13 @@ no limit, since a frame has at most 32,400 records, and records dropped
 before ``vec_sof`` are not counted. LATENCY
 counts cycles as section 4.4 of the specification defines them and saturates
 at 255. Before the first completed frame the three counters read 0.
+
+CONFIDENCE bit 12, CLASS3_FALLBACK, exists from release 1.3 on. When the
+value that a frame's START sampled is 1, every class 3 block of that frame
+takes the fallback alone (section 2.5 of the specification). It is written,
+refused, sampled and read back with CONF_LOW and CONF_SLOPE, and like them it
+has no reset. In release 1.2, bit 12 is one of the bits that must be 0, so a
+write with it set is refused, and it reads 0.
 
 5.1 Configuration registers
 ---------------------------

@@ -72,12 +72,16 @@ The estimator sends one 32-bit record per block in raster order.
    11:0    vx           horizontal vector, quarter pixels, signed, right > 0
    23:12   vy           vertical vector, quarter pixels, signed, down > 0
    29:24   confidence   0 (none) to 63 (full)
-   31:30   class        0 normal, 1 covered, 2 uncovered, 3 reserved
+   31:30   class        0 normal, 1 covered, 2 uncovered, 3 failed search
    ======= ============ =====================================================
 
 A vector ``v`` describes motion from the previous to the next frame: a point
 at ``p`` in the previous frame is at ``p + v / 4`` pixels in the next frame.
-Class 3 is treated as normal and counted in CLASS3_COUNT.
+The estimator marks a block whose vector search failed (a scene cut, a flash,
+a wipe) with class 3. Such a block is counted in CLASS3_COUNT and is blended
+as a normal block. From release 1.3 on, it takes the fallback alone while
+the frame's CLASS3_FALLBACK bit is set (section 2.5). Release 1.2 has no such
+bit and treats class 3 as normal.
 
 2.2 Vector conditioning
 -----------------------
@@ -157,8 +161,16 @@ For each component:
 * motion-compensated value ``MC`` is ``P`` for class 1, ``N`` for class 2, and
   ``M`` for classes 0 and 3;
 * fallback ``F = med3(med3(P, N, Z), M, Z)``;
-* mix weight ``w = min(16, max(0, confidence - CONF_LOW) << CONF_SLOPE)``;
+* mix weight ``w = min(16, max(0, confidence - CONF_LOW) << CONF_SLOPE)``,
+  except that ``w = 0`` for a class 3 block while CLASS3_FALLBACK is set;
 * output ``(w * MC + (16 - w) * F + 8) >> 4``.
+
+With ``w = 0`` the output is ``(16 * F + 8) >> 4 = F`` exactly. CONF_LOW,
+CONF_SLOPE and CLASS3_FALLBACK are the values that the frame's START
+sampled. CLASS3_FALLBACK exists from release 1.3 on. With the bit at 0, and
+in release 1.2, the weight of a class 3 block follows its confidence as for
+any other block, so release 1.3 with the bit at 0 gives every output of
+release 1.2 bit for bit.
 
 A still picture (all vectors zero) is reproduced exactly at every phase.
 
@@ -632,7 +644,79 @@ The table below lists each RTL change after the freeze with its reason.
            (section 5.5)                                 the 240 mW goal, 106.8 mW of it in the
                                                          SRAMs, whose view charges every clock
                                                          edge whatever the select
+   1.3     CONFIDENCE bit 12, CLASS3_FALLBACK (sections  The estimator's next revision marks a
+           2.5 and 7.6), as a patch in ``eco/class3/``   failed vector search with class 3
    ======= ============================================ ==========================================
+
+7.6 Release 1.3: class 3 fallback ECO
+-------------------------------------
+
+Release 1.3 adds CLASS3_FALLBACK (section 2.5) to release 1.2's routed
+layout as a functional ECO, since release 1.2's layout is the one at chip
+integration. Release 1.2's RTL, constraints, testbench, model, cases and
+flow are unchanged, so ``make gds`` still builds its layout. The change is
+the patch ``eco/class3/class3.patch``, which make applies to a copy of the
+sources under ``build/``. The copy is synthesized by the same script, and
+the ECO's layout script in ``eco/class3/`` edits release 1.2's routed
+database in these steps, each saving a database:
+
+1. Netlist. The registers whose next state the patch changes are listed in
+   ``eco/class3/registers.txt``. Their fan-in cones, back to registers,
+   macros and ports, are copied from the new netlist, where register names
+   match. Synthesis's fanout buffers are left out of the copies. The two new
+   flops are scan flops, each on its sibling's clock net and scan enable
+   (``conf_low`` for ``class3_fallback``, ``cfg_conf_low`` for
+   ``cfg_class3_fallback``), and each ends a chain of its own clock. The
+   gates that the old cones leave without loads are removed.
+2. Placement. A cone's cells are placed at the registers that they feed.
+   Every start cell keeps its place, orientation and size. A new cell takes a
+   free site only where each signal pin has a met1 track point that no
+   held wire comes near, and never inside the floorplan's blockages over
+   the channels between the SRAMs.
+3. Route. Only the changed nets are routed. In a session of its own, every
+   other net's wires become fixed special wires, and the new routes are then
+   spliced into the design. Thin obstructions beside the clock trees' met3
+   and met4 wires keep new wires at the spacing of the trunks' non-default
+   rule, so that their coupling does not slow the trees.
+4. Repair. Start cells are dont_touch and locked, and so are the nets that
+   kept their pins. Setup and slew are repaired on the kit's maximum
+   extraction rules with 0.30 ns of setup in hand and limits 10% tight, and
+   hold on the platform's rules with 0.08 ns, as release 1.2's routed
+   repair.
+5. Route. Every net whose pins differ from the start's is routed again
+   beside held wires, since the repair's buffers need room. Steps 4 and 5
+   run twice, the second time on the first round's wires, because routes
+   beside held wires come out longer than the repair's estimate.
+6. Finish. The start's fillers go back where no new cell covers them, the
+   gaps get new fillers, and the views are written.
+
+The ECO's own targets were derived from the patch's cones and release 1.2's
+figures before the first ECO layout, and are goals in
+``signoff/mci_eco1.toml``. The copied cones hold 141 cells and the two flops.
+The sweep removes the 65 gates that only the changed registers' old cones
+held. The changed nets are the new nets and every net that gains or loses a
+pin, 278 of them. At the start places of the new cells their wire is about
+60 mm, and release 1.2 has one repair buffer for every 0.41 mm of wire
+(11,300 buffers on 4.59 m), which gives about 150 buffers. Each buffer or
+diode adds one net.
+
+.. table:: ECO ceilings
+
+   ============================ ======== ====================================================
+   Figure                       Ceiling  Derivation
+   ============================ ======== ====================================================
+   Start cells moved            0        start cells are locked
+   Start cells resized          0        start cells are dont_touch
+   Cells added                  340      143 cone cells and flops, 150 buffers, 15% margin
+   Cells removed                65       the gates of the old cones alone
+   Nets rerouted                475      278 changed nets and a net for each added cell
+                                         beyond the cones, no neighbour
+   ============================ ======== ====================================================
+
+Every other figure of release 1.2 stands for release 1.3, with the same
+limits, OCV, uncertainty and margins. With CLASS3_FALLBACK at 0 every output
+equals release 1.2's, so the latency of 29 cycles and the block rate of 18
+cycles do not change.
 
 8. Verification
 ===============

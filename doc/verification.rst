@@ -161,3 +161,55 @@ The following weaknesses are known and not closed by a test.
 * Capture cycles are not simulated. A capture cycle runs the core on its
   shifted state, which can break the SRAM port rule (integration notes,
   section 6).
+
+6. Release 1.3
+==============
+
+Release 1.3's bench is release 1.2's with the patch of ``eco/class3/``
+applied, and keeps every run and check of release 1.2. It was written from
+the specification's sections 2.5 and 7.6 and the port description's section
+5.1 apart from the patch's RTL. The model gains CLASS3_FALLBACK, and ten
+cases of 2 x 2 tiles come in pairs that differ only in the bit, at phases 0,
+2, 4, 5 and 8 with CONF_LOW and CONF_SLOPE of (0, 3), (12, 1), (30, 2), (6, 0)
+and (20, 3). About half their blocks are class 3, mixed with the other
+classes at random confidences. The bench still has twelve runs, so the new
+checks sit in existing runs, as the table below gives.
+
+.. table:: Checks added for release 1.3
+
+   ============================ ===============================================================
+   Run                          Added check
+   ============================ ===============================================================
+   test=vectors                 the ten class3 cases, bit at 0 and at 1, beat by beat
+   test=registers               bit 12 written and read back, alone and with the other fields;
+                                seven writes with bit 12 or 13 and a reserved bit refused; a
+                                write of bit 12 in mid-frame that the running frame ignores
+                                and the next START takes (three frames back to back)
+   test=registers +pclk_ns=5    the same with the fast APB clock
+   test=apb_reset               a CONFIDENCE write with bit 12 changed, refused while START
+                                waits; presetn alone in mid-frame with the bit set, an access
+                                in the first cycle after it, the bit kept and used again
+   test=core_reset              rst_n alone in mid-frame of a bit-1 case, CONFIDENCE read
+                                during the reset and in the first access after it, the kept
+                                bit used by the next frame
+   ============================ ===============================================================
+
+On release 1.2's RTL the new checks fail in five runs (vectors, both
+registers runs, apb_reset and core_reset), first on the refused write of bit
+12. The sign-off command runs every run on the patched RTL, on the patched
+netlist and on the ECO's final netlist (gatesim), so the mid-frame write of
+bit 12 runs on the ECO netlist, which shows a new flop on the wrong clock
+(review finding F2). Its mutant draw, taken by each expression's text, holds
+none of the patch's lines, so ``make eco-mutants`` runs nine mutants of
+those lines on the patched bench (``eco/class3/mutants.py``), each of which
+must fail a run. ``make eco-netlist-bench`` runs the netlist bench with the
+class 3 cases on the patched RTL and the ECO's final netlist.
+
+Known gaps of release 1.3's tests:
+
+* The refusal of a CONFIDENCE write while START waits is checked once, in
+  apb_reset, and no mutant aims at it.
+* The nine own mutants change one line each. A mutant that samples the live
+  bit instead of the one taken at START fails the mid-frame check in both
+  registers runs, as a hand-made copy showed once, but it is not among the
+  nine, since it needs more than one line changed.

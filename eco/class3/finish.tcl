@@ -2,7 +2,7 @@
 # finish.tcl    Class 3 ECO: fill, checks and final views
 # -----------------------------------------------------------------------------
 
-set previous      eco_5_route
+set previous      eco_7_route
 set clock_tree_built 1
 source flow/load.tcl
 source eco/class3/common.tcl

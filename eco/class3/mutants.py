@@ -10,7 +10,7 @@ none of the patch's lines, so these mutants of those lines run the patched
 bench (tb/run_bench.sh of the patched copy) here. Each must fail a run; one
 that passes every run, or whose text is not found exactly once, fails the
 script. --extra FILE TEXT MUTANT adds a mutant, such as one that changes
-nothing, which must then fail the script.
+nothing, which must then fail the script (--extra-only runs it alone).
 """
 
 import argparse
@@ -65,13 +65,14 @@ MUTANTS = [
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--extra", nargs=3, metavar=("FILE", "TEXT", "MUTANT"))
+    parser.add_argument("--extra-only", action="store_true", help="runs the extra mutant alone")
     args = parser.parse_args()
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
     if not os.path.exists(os.path.join(SOURCE, "applied")):
         print(f"FAIL no patched copy in {SOURCE}")
         return 2
 
-    mutants = list(MUTANTS)
+    mutants = [] if args.extra_only else list(MUTANTS)
     if args.extra:
         mutants.append((*args.extra, "extra mutant"))
 

@@ -2,7 +2,7 @@
 # repair.tcl    Class 3 ECO: repair of the new cones on extracted wires
 # -----------------------------------------------------------------------------
 
-set previous      eco_3_route
+set previous      $::env(ECO_PREVIOUS)
 set clock_tree_built 1
 source flow/load.tcl
 source flow/scan_chains.tcl
@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
 # are the slow corner's and would pad hold at every corner
 set max_rules  $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 extract_parasitics -for_timing -ext_model_file $max_rules
-report_eco_timing $report_dir/eco_repair_before.rpt
+report_eco_timing $report_dir/$::env(ECO_STAGE)_before.rpt
 
 set_max_transition [expr {1.0 * (1.0 - $design_margin / 100.0)}] [current_design]
 repair_design
@@ -60,7 +60,7 @@ repair_timing -setup -setup_margin $eco_setup_margin
 
 extract_parasitics -for_timing -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
 repair_timing -hold -hold_margin $hold_margin
-report_eco_timing $report_dir/eco_repair_after.rpt
+report_eco_timing $report_dir/$::env(ECO_STAGE)_after.rpt
 
 # =============================================================================
 # Places and nets of the repair
@@ -97,7 +97,7 @@ row_spans $held
 foreach inst [lsort -command by_name $moved] { place_clear $inst {*}[dict get $targets $inst] }
 check_placement -verbose
 
-set channel [open $report_dir/eco_changed_nets_repair.txt w]
+set channel [open $report_dir/eco_changed_nets_$::env(ECO_STAGE).txt w]
 foreach name [dict keys $reroute] {
     set net [dict get $reroute $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -107,4 +107,4 @@ close $channel
 puts "repair: [llength $moved] cells placed anew, [dict size $reroute] nets to route again"
 
 global_connect
-save_stage eco_4_repair
+save_stage $::env(ECO_STAGE)

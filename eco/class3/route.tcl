@@ -65,13 +65,14 @@ foreach net [$block getNets] {
 }
 puts "held nets: $held, with $shapes shapes; nets to route: [dict size $changed]"
 
-# The clock trunks, which carry the tree's non-default rule, keep its
-# spacing on met3 and met4 from new wires, which would otherwise run at the
-# least spacing beside them and slow the trees by their coupling. The
+# The clock trees' wires on met3 and met4 keep the spacing of the trunks'
+# non-default rule from new wires, which would otherwise run at the least
+# spacing beside them and slow the trees by their coupling. The
 # spacing is kept by thin obstructions on both sides of each trunk wire, at
 # the least spacing from it, so that a new wire beside an obstruction lies
 # the rule's spacing from the trunk. They go in pieces of guard_piece, and
-# a piece is left out where it would come too near any held wire.
+# a piece is left out where it would come too near any held wire, the
+# tree's own turns and vias among them.
 set tech [[ord::get_db] getTech]
 set guard_piece [dbu 5.0]
 set guard_bin   [dbu 10.0]
@@ -111,10 +112,11 @@ proc guard_clear {layer x0 y0 x1 y1} {
 
 set kept 0
 set dropped 0
+set trunk_rule [lindex [$block getNonDefaultRules] 0]
 foreach net [$block getNets] {
     if {![$net isSpecial] || [$net getSigType] ne "CLOCK"} continue
     set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL"} continue
+    if {$rule eq "NULL"} { set rule $trunk_rule }
     foreach swire [$net getSWires] {
         foreach sbox [$swire getWires] {
             if {[$sbox isVia]} continue

@@ -9,6 +9,9 @@ low. It reads both frames over a 256-bit AXI4 port into two frame windows of
 six 256x32 SRAM banks each, takes vectors from the motion estimator on a
 valid/ready link, and streams four 4:2:2 pixels a cycle over AXI4-Stream. It is
 one flat block on sky130hd with a 106 MHz core clock and a 40 MHz APB clock.
+Release 1.3 adds CONFIDENCE bit 12, which gives a class 3 block (a failed
+vector search) the fallback alone, as a functional ECO on release 1.2's
+routed layout.
 
 <img src="runs/final.png" width="480" alt="Routed layout of release 1.2">
 
@@ -89,6 +92,18 @@ check, the core reset after scan shift among them, and exited with status
 0, and the release run (`signoff run signoff/mci.toml --release`) on the
 same clone passed as well (run V3).
 
+Release 1.3 is release 1.2's routed layout changed by the functional ECO
+of `eco/class3/` (specification, section 7.6, run C3). `make gds` still
+builds release 1.2's layout bit for bit, and `make eco` builds release 1.3
+from it: the patch is applied to a copy under `build/eco/class3/src`, which
+the same synthesis script synthesizes, and the ECO's steps copy the changed
+registers' cones into release 1.2's database, route only the changed nets
+beside release 1.2's wires and repair the new cells with every start cell
+locked. `make signoff` signs off both layouts, release 1.2 with
+`signoff/mci.toml` and release 1.3 with `signoff/mci_eco1.toml`.
+
+Run C3 records the ECO layout, its counts against the ceilings and its own checks.
+
 Release 1.1 (runs R5 and V2) missed the total power goal, and release 1.0
 (run R4) the clk skew at ss. Chip integration takes the views of `make
 handoff` and the rules of `doc/integration.rst`. The clock tree's picture
@@ -110,8 +125,12 @@ router violation or negative slack that the open items do not list fails
 it), the scan shift, the core reset after scan shift with the SRAM port
 check, the clock skew and IR checks, the bench on the final
 netlist, the own checks on broken inputs, and the proof of the final netlist
-against the RTL. A clock skew miss that `signoff/pending` lists is reported
-and not counted here.
+against the RTL. For release 1.3 it applies the patch and runs the patched
+copy's model tests and `signoff run signoff/mci_eco1.toml --only
+lock,design,bench` (`make eco-model-test eco-function`). The ECO's layout,
+its own checks, its equivalence and its sign-off run in `make signoff`, not
+in CI. A clock skew miss that `signoff/pending` lists is reported and not
+counted here.
 
 The early sign-off (`make signoff-early`) runs `signoff run --early` on
 `build/flow/6_detail_place.def`, which judges the lock, the constraints and
@@ -120,13 +139,17 @@ and CI fails on any other verdict or when either mode was not judged. From
 a clean clone `make ci` took 31.6 minutes on this machine at commit
 `06dd02c`, with a whole sign-off run (R9) going on beside it.
 
-The whole sign-off is `make signoff`. It builds the design to GDS, then runs
-the project's own checks and last the sign-off command whole, with
-`signoff run signoff/mci.toml --out build/signoff-make/whole`. The own checks
-are the scan shift, the core reset after scan shift, the four-state reset
-check, the clock skew at each
-corner without the open items (`make clock-skew`), the IR check, the
-floorplan check and the bench on the final netlist. Every part runs even
+The whole sign-off is `make signoff`. It builds release 1.2 to GDS and
+release 1.3's ECO from it, then runs the project's own checks on both
+layouts, and last the sign-off command whole on each, `signoff run
+signoff/mci.toml --out build/signoff-make/whole` and then `signoff run
+signoff/mci_eco1.toml --out build/signoff-make/eco1`. The own checks are the
+scan shift, the core reset after scan shift, the four-state reset check, the
+clock skew at each corner without the open items (`make clock-skew`), the IR
+check, the floorplan check and the bench on the final netlist, and for the
+ECO the same on its layout (`make eco-scan-shift` and so on, the four-state
+check on the ECO netlist), its equivalence with the patched RTL (`make
+eco-equiv`) and mutants of the patch's own lines (`make eco-mutants`). Every part runs even
 when an earlier one fails, and the last lines list the parts that passed and
 those that failed. The target fails when any part fails, and the sign-off
 run passes only with SIGNOFF PASS. `SIGNOFF_ARGS` hands options to the
@@ -158,8 +181,13 @@ fails `make clock-skew`, and with it `make signoff`, whatever
 | `make test-checks` | the project's own checks on good and broken inputs |
 | `make signoff-early` | lock, constraints and taps of the placed design in both modes, verdict SIGNOFF PARTIAL |
 | `make clock-skew` | clock skew at each corner against its target, with no open item excusing a miss |
-| `make signoff` | the own checks, then the whole sign-off run, and a list of the parts that passed |
-| `make signoff-own` | the own checks of `make signoff` without the sign-off run |
+| `make eco` | release 1.3: the patched copy, its synthesis and the ECO's layout steps on release 1.2's database, `build/eco/class3/flow/final.{def,v,spef,sdc,gds}` |
+| `make eco-changes`, `make eco-overflow` | cells and nets of the ECO against release 1.2's layout; global-route overflow of both layouts at the flow's settings |
+| `make eco-handoff` | the hand-off views of release 1.3 in `build/eco/class3/handoff`, with the pins against release 1.0's |
+| `make eco-frozen-except` | the frozen check's exceptions of the ECO layout into `eco/class3/frozen_except.toml` |
+| `make eco-incremental-route` | run C2's incremental route of the ECO, which moves neighbours, kept to repeat that run |
+| `make signoff` | the own checks of both layouts, then the sign-off run of each, and a list of the parts that passed |
+| `make signoff-own` | the own checks of `make signoff` without the sign-off runs |
 
 Chip integration takes the block from `make handoff`. `doc/integration.rst` gives
 the views, the outline and pins, the supplies, the clock insertion, the
@@ -183,6 +211,7 @@ the pictures, KLayout merges the GDS, Verilator runs the bench and Debian's
 | `model/` | reference model and the generator of the bench cases in `tests/cases/` |
 | `tb/` | self-checking bench and the quiet SRAM model |
 | `tests/` | model tests, generated cases, the hand-off checks' small cases (`cases/abstract`, `cases/abstract_pins`, `cases/readback`), the four-state check, scan shift, netlist bench, own checks' bad inputs |
+| `eco/class3/` | release 1.3: the patch, the changed registers, the ECO's layout steps, its design file and frozen-check exceptions, and the mutants of the patch's lines |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | kit set-up, one script per layout stage, GDS merge, hand-off views |
 | `scripts/` | floorplan, start utilization, gate, clock, IR and early sign-off checks, the sign-off run |

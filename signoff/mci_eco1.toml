@@ -55,7 +55,7 @@ max    = 475
 [frozen]
 start  = "build/flow/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the two new flops join the clock tree as sinks of their siblings' leaves; the gates of the old cones are left without loads and removed; the fillers under new cells gave way"
+reason = "the two new flops join the clock tree as sinks of their siblings' leaves; the gates of the old cones are left without loads and removed"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -698,7 +698,10 @@ held. The changed nets are the new nets and every net that gains or loses a
 pin, 278 of them. At the start places of the new cells their wire is about
 60 mm, and release 1.2 has one repair buffer for every 0.41 mm of wire
 (11,300 buffers on 4.59 m), which gives about 150 buffers. Each buffer or
-diode adds one net.
+diode adds one net. The frozen check counts a removed net as rerouted, so the
+70 nets that the removed gates drove count too. The first derivation left
+them out and set 475, which the first sign-off check of the ECO layout
+showed to be short of its own count (495).
 
 .. table:: ECO ceilings
 
@@ -709,8 +712,9 @@ diode adds one net.
    Start cells resized          0        start cells are dont_touch
    Cells added                  340      143 cone cells and flops, 150 buffers, 15% margin
    Cells removed                65       the gates of the old cones alone
-   Nets rerouted                475      278 changed nets and a net for each added cell
-                                         beyond the cones, no neighbour
+   Nets rerouted                545      278 changed nets, the 70 nets of the removed
+                                         gates and a net for each added cell beyond the
+                                         cones, no neighbour
    ============================ ======== ====================================================
 
 Every other figure of release 1.2 stands for release 1.3, with the same

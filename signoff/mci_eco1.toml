@@ -44,7 +44,7 @@ max    = 65
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 475
+max    = 545
 
 # ------------------------------------------------------------------------------
 # Frozen layout

@@ -232,19 +232,19 @@ handoff handoff-check: private THREADS = 4
 define handoff_views
 	rm -rf $(2) && mkdir -p $(2)/work
 	for mode in func shift; do \
-	    grep -v '^ *set_driving_cell' constraints/mci_$$$$mode.sdc > $(2)/work/mci_$$$$mode.sdc; \
+	    grep -v '^ *set_driving_cell' constraints/mci_$$mode.sdc > $(2)/work/mci_$$mode.sdc; \
 	done
 	for corner in ss tt ff; do \
 	    KIT_DIR=$(KIT_DIR) FLOW_DIR=$(1) THREADS=$(THREADS) HANDOFF_DIR=$(2) \
-	    HANDOFF_CORNER=$$$$corner HANDOFF_MODE=func HANDOFF_SDC=$(2)/work/mci_func.sdc \
-	        $(RUN_PNR) flow/handoff.tcl > $(2)/work/handoff_$$$$corner.log 2>&1 \
-	        || { tail -20 $(2)/work/handoff_$$$$corner.log; exit 1; }; \
+	    HANDOFF_CORNER=$$corner HANDOFF_MODE=func HANDOFF_SDC=$(2)/work/mci_func.sdc \
+	        $(RUN_PNR) flow/handoff.tcl > $(2)/work/handoff_$$corner.log 2>&1 \
+	        || { tail -20 $(2)/work/handoff_$$corner.log; exit 1; }; \
 	done
 	for corner in ss tt ff; do \
 	    KIT_DIR=$(KIT_DIR) FLOW_DIR=$(1) THREADS=$(THREADS) HANDOFF_DIR=$(2) \
-	    HANDOFF_CORNER=$$$$corner HANDOFF_MODE=shift HANDOFF_SDC=$(2)/work/mci_shift.sdc \
-	        $(RUN_PNR) flow/handoff.tcl > $(2)/work/handoff_shift_$$$$corner.log 2>&1 \
-	        || { tail -20 $(2)/work/handoff_shift_$$$$corner.log; exit 1; }; \
+	    HANDOFF_CORNER=$$corner HANDOFF_MODE=shift HANDOFF_SDC=$(2)/work/mci_shift.sdc \
+	        $(RUN_PNR) flow/handoff.tcl > $(2)/work/handoff_shift_$$corner.log 2>&1 \
+	        || { tail -20 $(2)/work/handoff_shift_$$corner.log; exit 1; }; \
 	done
 	$(PYTHON_EXE) scripts/handoff_gds.py --gds $(1)/final.gds --tech $(GDS_TECH) --out $(2)/mci.gds
 	cp $(1)/final.v $(2)/mci.v
@@ -252,7 +252,7 @@ define handoff_views
 	    --def $(1)/final.def --tech $(GDS_TECH) --lef-list $(KIT_DIR)/lef.list \
 	    --liberty $(addprefix $(2)/,mci_ss.lib mci_tt.lib mci_ff.lib mci_shift_ss.lib mci_shift_ff.lib) \
 	    > $(2)/work/abstract.txt; \
-	    status=$$$$?; grep -E "^(FAIL|ABSTRACT)" $(2)/work/abstract.txt | tail -20; exit $$$$status
+	    status=$$?; grep -E "^(FAIL|ABSTRACT)" $(2)/work/abstract.txt | tail -20; exit $$status
 	ls $(2)
 	$(PYTHON) scripts/abstract_pins.py compare $(2)/mci.lef $(PINS_RELEASE)
 endef

@@ -26,7 +26,9 @@ handoff-check`` on that same layout, and run T3 records its clock tree.
 Runs R8 and R9 rebuilt the same layout from clean clones and gave the same
 sign-off figures, and run V3 is its release run (SIGNOFF PASS with
 ``--release``).
-When the layout changes, these are run again and the tables below renewed.
+Release 1.3 adds one register bit by a functional ECO on that layout
+(section 9), and its figures stand in section 9 with the runs that gave
+them. When the layout changes, these are run again and the tables below renewed.
 Release 1.1's figures stand in runs R5, H3 and T2, and release 1.0's in
 runs R4, H2 and T1.
 

@@ -44,7 +44,15 @@ hand-off run compares the timing models with flat timing of the block.
    R8    r8_signoff              GDS, sign-off  +0.104    0.00     +0.055  46 edges  0       6.41 mm2 die      SIGNOFF PASS, one invocation
    R9    r9_signoff              GDS, sign-off  +0.104    0.00     +0.055  46 edges  0       6.41 mm2 die      SIGNOFF PASS, scan reset in
    V3    v3_release.txt          release run    +0.104    0.00     +0.055  46 edges  0       6.41 mm2 die      SIGNOFF PASS with --release
+   C1    c1_held_route           ECO route                                 not run   not run 6.41 mm2 die      399 router violations left
+   C2    c2_incremental_route    ECO GDS                                   not run   not run 6.41 mm2 die      393 neighbours rerouted
+   C3    c3_eco_layout           ECO GDS        +0.30 [2] 0.00     +0.29   3 edges   not run 6.41 mm2 die      no neighbour, 306 cells added
+   H5    h5_handoff              hand-off views                                                                views of 1.3, pins as 1.0
    ===== ======================= ============== ========= ======== ======= ========= ======= ================= ============================
 
 [1] The flow's own slack of the kept design at ss and ff (``make gate``), not
 sign-off's.
+
+[2] The flow's own slack at ss and ff through the ECO's new cells, on the
+kit's maximum and minimum rules, not sign-off's. Overflow is that of the
+ECO's own global route with the held wires counted.

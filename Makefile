@@ -369,7 +369,7 @@ $(ECO_FLOW_DIR)/0_start.odb: $(FLOW_DIR)/final.odb
 	mkdir -p $(@D) && cp $< $@
 
 define eco_stage
-$(ECO_FLOW_DIR)/$(1).inputs: FORCE | $(3)
+$(ECO_FLOW_DIR)/$(1).inputs: FORCE | $(3) $(4) $(ECO_SDC)
 	$$(call stamp,$(3) eco/class3/$(2).tcl $(ECO_COMMON) $(4),$$(RUN_PNR))
 
 $(ECO_FLOW_DIR)/$(1).odb: $(ECO_FLOW_DIR)/$(1).inputs | $(3)

@@ -107,9 +107,28 @@ on the ECO's, the added ones mostly south of the banks between x 400 and
 router violation, but a fresh global route of its layout finds 52 more
 edges short than one of release 1.2's.
 
-6. Not checked
-==============
+6. Slew and load left by the last route
+========================================
 
-The router's result is not repeatable bit for bit: two routes of one
-placement with the same thread count took different courses. The sign-off
-command's check of this layout is run R10.
+The sign-off of this layout (run R10) found 53 pins over the 1 ns slew limit
+at ss (worst ``load_slew137/A`` at 2.863 ns) and 6 pins over their load
+limits, all on nets of the ECO. The flow's own report at the end of the
+ECO, on the kit's maximum rules, shows the same pins (55 over slew, worst
+2.73 ns, and 6 over load), which went unread before the sign-off. The
+second repair was timed on the second route's wires, and the third route
+rerouted every changed net again beside held wires, with detours that the
+repair had not seen.
+
+One more attempt after run R10 rerouted only the nets that the second
+repair changed, let the repair's buffers stand in the channels between the
+SRAMs (not in their mouths) and routed again every net that the repair left
+without wires. It left 49 pins over slew (worst 2.59 ns) and 3 over load,
+and needed 31 of release 1.2's nets released from their wires. Since that
+is not clean either and moves neighbours, it was not kept.
+
+7. Repeat
+=========
+
+Run R10 built the ECO again on a clean clone at commit ``20bd298``, after
+release 1.2's layout, and its final DEF equals run C3's byte for byte. The
+sign-off command's check of this layout is run R10.

@@ -76,15 +76,32 @@ The table gives the sign-off figures of the two layouts from this run.
    Nets rerouted (ceiling)                                495 (545)
    clk skew ss / tt / ff (own)           0.246 / 0.176 /  0.278 / 0.197 /
                                          0.133 ns         0.144 ns
-   Total power at tt                     223.98 mW        see section 4
+   Total power at tt                     223.98 mW        224.19 mW [1]
    Synthesized cells                     47,441           47,807
    Verdict                               SIGNOFF PASS     SIGNOFF FAIL
    ===================================== ================ ================
 
+[1] From the checks run again (section 4).
+
 4. Checks run again
 ===================
 
-RERUN_RESULTS
+``signoff run signoff/mci_eco1.toml --only gatesim,power,ir -j 14`` on the
+clone of run R10, with its own ``--out``, after the invocation, took 12.7
+minutes:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 317 s
+   PASS  power        4 of 4 items passed, 481 s
+   PASS  ir           2 of 2 items passed, 759 s
+   figures: power_mw=224.19
+
+Total power at tt is 224.19 mW (release 1.2: 223.98 mW), 89.23 mW of it in
+the macros and 40.25 mW in the clock network, and the static drop is 0.76%
+(13.6 mV) on VDD and 0.64% on VSS, each an estimate on the SRAMs' typical
+view. The goal ``power_mw`` (at most 240) holds on that figure. With these,
+electrical stays the only failing check of release 1.3.
 
 5. Not run
 ==========

@@ -73,7 +73,7 @@ and netlist come out the same.
 | 1.0 | `2c5b41e` | `318c67b` | R4, V1: SIGNOFF PASS, 29 checks with `--release` | 58.5 mW | 262.0 mW | 0.315 / 0.174 / 0.117 ns | 3.64 to 3.96 ns | 1,324 |
 | 1.1 | `5bc7cac` | `100b61e` | R5: SIGNOFF OPEN, 28 checks passed, the power goal open; V2: SIGNOFF FAIL with `--release` | 42.2 mW | 245.9 mW | 0.252 / 0.156 / 0.110 ns | 3.59 to 3.84 ns | 1,549 |
 | 1.2 | `3dd8642` | `3c510d0`, `c14cc90` | R7, R8, R9: SIGNOFF PASS, 29 checks; V3: SIGNOFF PASS with `--release`, 30 checks; R10: SIGNOFF PASS again | 40.8 mW | 224.0 mW | 0.246 / 0.176 / 0.133 ns | 3.67 to 3.91 ns | 1,025 |
-| 1.3 (not signed off) | `20bd298` (`make eco`) | this commit | R10: SIGNOFF FAIL, slew and load open | not measured | POWER13 | 0.278 / 0.197 / 0.144 ns | 3.68 to 3.96 ns | 0 added |
+| 1.3 (not signed off) | `20bd298` (`make eco`) | this commit | R10: SIGNOFF FAIL, slew and load open | not measured | 224.2 mW | 0.278 / 0.197 / 0.144 ns | 3.68 to 3.96 ns | 0 added |
 
 Release 1.2 is the layout of commit `3dd8642`. Each SRAM port's clock is
 gated in the bank wrapper on the port's select, the select's copy from the
@@ -110,7 +110,7 @@ run.
 
 | Figure | Release 1.2 | Release 1.3 | Target | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (25 checks passed): slew and load over their limits on ECO nets; gatesim, power and IR drop were cut short by an outside stop signal, run again in R10 | SIGNOFF PASS | R10 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (25 checks passed): slew and load over their limits on ECO nets; gatesim, power and IR drop were cut short by an outside stop signal and passed when run again on the same clone | SIGNOFF PASS | R10 |
 | Setup, hold | +0.104, +0.055 ns | +0.066, +0.056 ns | at least 0 | R10 |
 | Slew, load | met | 53 pins over 1 ns at ss (worst 2.863 ns), 6 over their load limits, listed open | within limits | R10 |
 | Start cells moved, resized | | 0, 0 | 0, 0 | R10 (frozen check) |
@@ -122,7 +122,7 @@ run.
 | Equivalence | proved | ECO netlist equal to the patched RTL (own proofs and sign-off equiv, rtl) | proved | R10 |
 | DRC, LVS, router | 0, clean, 0 | 0, clean, 0 | clean | R10 |
 | IR drop (own, activity 0.1) | 1.49% / 1.13% | 1.49% / 1.13% | 3% | R10 |
-| Power, IR drop at sign-off | 223.98 mW, 0.76% | POWER_IR | at most 240 mW, 3% | R10 |
+| Power, IR drop at sign-off | 223.98 mW, 0.76% | 224.19 mW, 0.76% (13.6 mV), estimates on the SRAMs' typical view; checks run again on the clone of R10 | at most 240 mW, 3% | R10 |
 | Pins | PINS MATCH | PINS MATCH against release 1.0 | unchanged | H5 |
 | Mutants of the patch's lines | | 9 of 9 caught | every one | C3, R10 |
 

@@ -105,8 +105,7 @@ locked. `make signoff` signs off both layouts, release 1.2 with
 
 The table gives release 1.3's figures against release 1.2's. Run C3 is the
 ECO layout, run R10 its sign-off from a clean clone (which rebuilt run C3's
-final DEF byte for byte), run H5 its hand-off views and run V4 its release
-run.
+final DEF byte for byte) and run H5 its hand-off views.
 
 | Figure | Release 1.2 | Release 1.3 | Target | Run |
 |---|---|---|---|---|
@@ -165,8 +164,9 @@ The early sign-off (`make signoff-early`) runs `signoff run --early` on
 `build/flow/6_detail_place.def`, which judges the lock, the constraints and
 the taps in the func and shift modes. Its best verdict is SIGNOFF PARTIAL,
 and CI fails on any other verdict or when either mode was not judged. From
-a clean clone `make ci` took 31.6 minutes on this machine at commit
-`06dd02c`, with a whole sign-off run (R9) going on beside it.
+a clean clone `make ci` took 33.1 minutes on this machine at commit
+`bbf76ca`, with the whole sign-off run R10 going on beside it (31.6 minutes
+at `06dd02c` beside run R9).
 
 The whole sign-off is `make signoff`. It builds release 1.2 to GDS and
 release 1.3's ECO from it, then runs the project's own checks on both

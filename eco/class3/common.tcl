@@ -99,6 +99,12 @@ set bin_capacity     750000
 set crowding_free    0.4
 set crowding_weight  200000
 
+# The cells that a repair places may stand in the channels between the
+# SRAMs, where the long nets that it buffers cross, but never in their
+# mouths, which are no taller than this (um); cone cells keep out of both
+set channel_cells    0
+set mouth_height     60.0
+
 # A new cell under held met1 may find no way into its pins, since the router
 # may not move that wire. A place is therefore taken only where each signal
 # pin has a met1 track point inside it that no held met1 shape comes near.
@@ -130,8 +136,10 @@ proc row_spans {held_nets} {
     # The floorplan's blockages over the channels between the SRAMs and at
     # their mouths, soft for the placer, are hard for new cells, whose wires
     # would crowd the channels that release 1.2's wiring already fills
+    global channel_cells mouth_height
     foreach blockage [$block getBlockages] {
         set box [$blockage getBBox]
+        if {$channel_cells && [$box dy] > [dbu $mouth_height]} continue
         foreach row [box_rows $box] { dict lappend spans $row [list [$box xMin] [$box xMax]] }
     }
 

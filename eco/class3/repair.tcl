@@ -93,6 +93,7 @@ set held [lmap net [$block getNets] {
     set net
 }]
 foreach inst $moved { $inst setPlacementStatus NONE }
+set channel_cells 1
 row_spans $held
 foreach inst [lsort -command by_name $moved] { place_clear $inst {*}[dict get $targets $inst] }
 check_placement -verbose

@@ -74,9 +74,10 @@ given in the table below.
    No.   Sev.   Failing case                                                      Fix                                                              Test or run
    ===== ====== ================================================================= ================================================================ =========================================================
    F1    high   an incremental route of release 1.2's layout also reroutes        only the changed nets are routed, every other net's wires held   nets rerouted against the ceiling in the ECO records
-                neighbours and the clk trunks, so nets rerouted exceeds a         as special wires in a session of their own and the routes        (runs C1 to C3; C2 routed incrementally and moved 393
-                ceiling drawn from the patch and closed paths change              spliced back; the ceiling counts the changed nets alone          neighbours, 12 of them clock nets; C3 none); frozen, slack and
-                                                                                                                                                   clocks checks at sign-off of the ECO layout (run R10)
+                neighbours and the clk trunks, so nets rerouted exceeds a         as special wires in a session of their own and the routes        (runs C1 to C4; C2 routed incrementally and moved 393
+                ceiling drawn from the patch and closed paths change              spliced back; the ceiling counts the changed nets alone          neighbours, 12 of them clock nets; C3 none; C4 four signal
+                                                                                                                                                   nets, no clock net); frozen, slack and clocks checks at
+                                                                                                                                                   sign-off of the ECO layout (runs R10, R11)
    F2    high   a new flop hung on the nearest clk leaf may sit behind a gate     each new flop takes its sibling's clock net and is placed        equivalence of the ECO netlist with the patched RTL
                 that is off in the start_go cycle, so a mid-frame write of bit    beside it                                                        (make eco-equiv, sign-off equiv and rtl); the registers
                 12 never reaches the next frame; only the netlist shows it                                                                         run's mid-frame write of bit 12 on the ECO netlist

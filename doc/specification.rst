@@ -669,10 +669,15 @@ database in these steps, each saving a database:
    ``cfg_class3_fallback``), and each ends a chain of its own clock. The
    gates that the old cones leave without loads are removed.
 2. Placement. A cone's cells are placed at the registers that they feed.
-   Every start cell keeps its place, orientation and size. A new cell takes a
-   free site only where each signal pin has a met1 track point that no
-   held wire comes near, and never inside the floorplan's blockages over
-   the channels between the SRAMs.
+   A cone input then reads the net of its signal's buffer tree in release
+   1.2 (buffers and pairs of inverters) that has a pin nearest to the cell,
+   where the tap's later arrival leaves 1.0 ns of the input's setup slack:
+   the net behind an APB port would otherwise be drawn from the die's edge
+   through the channel to the register file and routed again round held
+   wires. Every start cell keeps its place, orientation and size. A new
+   cell takes a free site only where each signal pin has a met1 track point
+   that no held wire comes near, and never inside the floorplan's
+   blockages over the channels between the SRAMs.
 3. Route. Only the changed nets are routed. In a session of its own, every
    other net's wires become fixed special wires, and the new routes are then
    spliced into the design. Thin obstructions beside the clock trees' met3
@@ -682,7 +687,9 @@ database in these steps, each saving a database:
    kept their pins. Setup and slew are repaired on the kit's maximum
    extraction rules with 0.30 ns of setup in hand and limits 10% tight, and
    hold on the platform's rules with 0.08 ns, as release 1.2's routed
-   repair.
+   repair. The repair's cells may stand in the bodies of the channels
+   between the SRAMs, where the nets that they buffer cross, but not in
+   their mouths.
 5. Route. Every net whose pins differ from the start's is routed again
    beside held wires, since the repair's buffers need room. Steps 4 and 5
    run twice, the second time on the first round's wires, because routes
@@ -701,7 +708,10 @@ pin, 278 of them. At the start places of the new cells their wire is about
 diode adds one net. The frozen check counts a removed net as rerouted, so the
 70 nets that the removed gates drove count too. The first derivation left
 them out and set 475, which the first sign-off check of the ECO layout
-showed to be short of its own count (495).
+showed to be short of its own count (495). Run C4, with the cone inputs on
+nearer taps (step 2), has 272 changed nets before its repairs, 222 cells
+added and 421 nets rerouted, four of them neighbours that its first route
+released near its last violation.
 
 .. table:: ECO ceilings
 

@@ -424,23 +424,23 @@ none. A later change that must keep the base layers therefore needs a base
 release with spare cells first.
 
 The table gives release 1.3's figures from its sign-off run on a clean
-clone (run R10), its layout (run C3) and its views (run H5). Release 1.3 is
-not signed off: slew and load limits are broken on some of the ECO's own
-nets, as ``signoff/pending`` lists.
+clone (run R11), its layout (run C4) and its views (run H6). Release 1.3 is
+not signed off: the slew limit is broken by at most 46 ps at ss on two of
+the ECO's own nets, as ``signoff/pending`` lists.
 
 .. table:: Release 1.3 against release 1.2
 
    ================================ ===================== =====================
    Figure                           Release 1.2           Release 1.3
    ================================ ===================== =====================
-   Setup WNS, worst (func ss)       +0.104 ns             +0.066 ns
+   Setup WNS, worst (func ss)       +0.104 ns             +0.085 ns
    Hold WNS, worst                  +0.055 ns             +0.056 ns
-   clk skew ss / tt / ff            0.246 / 0.176 /       0.278 / 0.197 /
-                                    0.133 ns              0.144 ns
-   clk insertion at ss              3.668 to 3.914 ns     3.680 to 3.958 ns
-   Pins and supply pins             as release 1.0        as release 1.0 (H5)
-   Slew and load at ss              met                   53 and 6 pins over
-   Sign-off                         SIGNOFF PASS          SIGNOFF FAIL
+   clk skew ss / tt / ff            0.246 / 0.176 /       0.259 / 0.185 /
+                                    0.133 ns              0.138 ns
+   clk insertion at ss              3.668 to 3.914 ns     3.669 to 3.929 ns
+   Pins and supply pins             as release 1.0        as release 1.0 (H6)
+   Slew and load at ss              met                   5 pins over slew
+   Sign-off                         SIGNOFF PASS          SIGNOFF OPEN
    ================================ ===================== =====================
 
 10. Not checked

@@ -72,8 +72,8 @@ and netlist come out the same.
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | `2c5b41e` | `318c67b` | R4, V1: SIGNOFF PASS, 29 checks with `--release` | 58.5 mW | 262.0 mW | 0.315 / 0.174 / 0.117 ns | 3.64 to 3.96 ns | 1,324 |
 | 1.1 | `5bc7cac` | `100b61e` | R5: SIGNOFF OPEN, 28 checks passed, the power goal open; V2: SIGNOFF FAIL with `--release` | 42.2 mW | 245.9 mW | 0.252 / 0.156 / 0.110 ns | 3.59 to 3.84 ns | 1,549 |
-| 1.2 | `3dd8642` | `3c510d0`, `c14cc90` | R7, R8, R9: SIGNOFF PASS, 29 checks; V3: SIGNOFF PASS with `--release`, 30 checks; R10: SIGNOFF PASS again | 40.8 mW | 224.0 mW | 0.246 / 0.176 / 0.133 ns | 3.67 to 3.91 ns | 1,025 |
-| 1.3 (not signed off) | `20bd298` (`make eco`) | this commit | R10: SIGNOFF FAIL, slew and load open | not measured | 224.2 mW | 0.278 / 0.197 / 0.144 ns | 3.68 to 3.96 ns | 0 added |
+| 1.2 | `3dd8642` | `3c510d0`, `c14cc90` | R7, R8, R9: SIGNOFF PASS, 29 checks; V3: SIGNOFF PASS with `--release`, 30 checks; R10, R11: SIGNOFF PASS again | 40.8 mW | 224.0 mW | 0.246 / 0.176 / 0.133 ns | 3.67 to 3.91 ns | 1,025 |
+| 1.3 (not signed off) | `ceaad37` (`make eco`) | this commit | R11: SIGNOFF OPEN, 29 checks passed, slew open (5 pins, 1.046 ns); V4: release run; R10 (run C3's layout): SIGNOFF FAIL | not measured | 224.1 mW | 0.259 / 0.185 / 0.138 ns | 3.67 to 3.93 ns | 0 added |
 
 Release 1.2 is the layout of commit `3dd8642`. Each SRAM port's clock is
 gated in the bank wrapper on the port's select, the select's copy from the
@@ -94,42 +94,45 @@ check, the core reset after scan shift among them, and exited with status
 same clone passed as well (run V3).
 
 Release 1.3 is release 1.2's routed layout changed by the functional ECO
-of `eco/class3/` (specification, section 7.6, run C3). `make gds` still
+of `eco/class3/` (specification, section 7.6, run C4). `make gds` still
 builds release 1.2's layout bit for bit, and `make eco` builds release 1.3
 from it: the patch is applied to a copy under `build/eco/class3/src`, which
 the same synthesis script synthesizes, and the ECO's steps copy the changed
-registers' cones into release 1.2's database, route only the changed nets
-beside release 1.2's wires and repair the new cells with every start cell
-locked. `make signoff` signs off both layouts, release 1.2 with
-`signoff/mci.toml` and release 1.3 with `signoff/mci_eco1.toml`.
+registers' cones into release 1.2's database, take each cone input from the
+nearest net of its signal's buffer tree, route only the changed nets beside
+release 1.2's wires and repair the new cells with every start cell locked.
+`make signoff` signs off both layouts, release 1.2 with `signoff/mci.toml`
+and release 1.3 with `signoff/mci_eco1.toml`.
 
-The table gives release 1.3's figures against release 1.2's. Run C3 is the
-ECO layout, run R10 its sign-off from a clean clone (which rebuilt run C3's
-final DEF byte for byte) and run H5 its hand-off views.
+The table gives release 1.3's figures against release 1.2's. Run C4 is the
+ECO layout, run R11 its sign-off from a clean clone (which rebuilt run C4's
+final DEF byte for byte), run H6 its hand-off views and run V4 its release
+run.
 
 | Figure | Release 1.2 | Release 1.3 | Target | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (25 checks passed): slew and load over their limits on ECO nets; gatesim, power and IR drop were cut short by an outside stop signal and passed when run again on the same clone | SIGNOFF PASS | R10 |
-| Setup, hold | +0.104, +0.055 ns | +0.066, +0.056 ns | at least 0 | R10 |
-| Slew, load | met | 53 pins over 1 ns at ss (worst 2.863 ns), 6 over their load limits, listed open | within limits | R10 |
-| Start cells moved, resized | | 0, 0 | 0, 0 | R10 (frozen check) |
-| Cells added, removed | | 306, 65 | at most 340, 65 | R10 |
-| Nets rerouted | | 495 (425 changed nets, the 70 nets of the removed gates), no neighbour | at most 545 | R10, C3 |
-| clk skew ss / tt / ff | 0.246 / 0.176 / 0.133 ns | 0.278 / 0.197 / 0.144 ns | at most 0.28 | R10, `make eco-clock-skew` |
-| clk insertion at ss | 3.668 to 3.914 ns | 3.680 to 3.958 ns | no later than 3.959 | R10 |
-| Latency, block rate | 29, 18.00 | 29, 18.00 on the patched RTL and the ECO netlist | unchanged | R10, `make eco-netlist-bench` |
-| Equivalence | proved | ECO netlist equal to the patched RTL (own proofs and sign-off equiv, rtl) | proved | R10 |
-| DRC, LVS, router | 0, clean, 0 | 0, clean, 0 | clean | R10 |
-| IR drop (own, activity 0.1) | 1.49% / 1.13% | 1.49% / 1.13% | 3% | R10 |
-| Power, IR drop at sign-off | 223.98 mW, 0.76% | 224.19 mW, 0.76% (13.6 mV), estimates on the SRAMs' typical view; checks run again on the clone of R10 | at most 240 mW, 3% | R10 |
-| Pins | PINS MATCH | PINS MATCH against release 1.0 | unchanged | H5 |
-| Mutants of the patch's lines | | 9 of 9 caught | every one | C3, R10 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (29 checks passed): slew over its limit on two ECO nets, listed open | SIGNOFF PASS | R11 |
+| Setup, hold | +0.104, +0.055 ns | +0.085, +0.056 ns | at least 0 | R11 |
+| Slew, load | met | 5 pins over 1 ns at ss (worst 1.046 ns) on two ECO nets, none over a load limit | within limits | R11 |
+| Start cells moved, resized | | 0, 0 | 0, 0 | R11 (frozen check) |
+| Cells added, removed | | 222, 65 | at most 340, 65 | R11 |
+| Nets rerouted | | 421 (347 changed nets, the 70 nets of the removed gates, 4 neighbours, no clock net) | at most 545 | R11, C4 |
+| clk skew ss / tt / ff | 0.246 / 0.176 / 0.133 ns | 0.259 / 0.185 / 0.138 ns | at most 0.28 | R11, `make eco-clock-skew` |
+| clk insertion at ss | 3.668 to 3.914 ns | 3.669 to 3.929 ns | no later than 3.959 | R11 |
+| Latency, block rate | 29, 18.00 | 29, 18.00 on the patched RTL and the ECO netlist | unchanged | R11, `make eco-netlist-bench` |
+| Equivalence | proved | ECO netlist equal to the patched RTL (own proofs and sign-off equiv, rtl) | proved | R11 |
+| DRC, LVS, router | 0, clean, 0 | 0, clean, 0 | clean | R11 |
+| IR drop (own, activity 0.1) | 1.49% / 1.13% | 1.49% / 1.13% | 3% | R11 |
+| Power, IR drop at sign-off | 223.98 mW, 0.76% | 224.08 mW, 0.76% (13.6 mV), estimates on the SRAMs' typical view | at most 240 mW, 3% | R11 |
+| Pins | PINS MATCH | PINS MATCH against release 1.0 | unchanged | H6 |
+| Mutants of the patch's lines | | 9 of 9 caught | every one | R11 |
 
-Release 1.3 is not signed off. The ECO's last route, beside release 1.2's
-held wires, left 53 pins over the slew limit and 6 over their load limits on
-its own nets, which stand open in `signoff/pending` with their figures (run
-C3 gives the cause and one more attempt). Its release run was not made.
-Release 1.2 stays the signed-off layout.
+Release 1.3 is not signed off. After its last repair, the ECO's last route,
+beside release 1.2's held wires, detoured two of its own nets in the
+register file, and 5 pins stay over the slew limit at ss by at most 46 ps;
+they stand open in `signoff/pending` with their figure. Run C4 gives the
+cause and nine attempts that were not kept, run C3 the first layout (53
+pins over). Release 1.2 stays the signed-off layout.
 
 
 Release 1.1 (runs R5 and V2) missed the total power goal, and release 1.0

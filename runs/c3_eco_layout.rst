@@ -129,6 +129,9 @@ is not clean either and moves neighbours, it was not kept.
 7. Repeat
 =========
 
+Run C4 replaced this layout: its cone inputs read nearer taps, and its
+repair cells may stand in the channel bodies (``runs/c4_eco_layout.rst``).
+
 Run R10 built the ECO again on a clean clone at commit ``20bd298``, after
 release 1.2's layout, and its final DEF equals run C3's byte for byte. The
 sign-off command's check of this layout is run R10.

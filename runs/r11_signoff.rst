@@ -80,5 +80,7 @@ are estimates on the SRAMs' typical view.
 4. Release run
 ==============
 
-The release run of release 1.3 on this clone is run V4
-(``runs/v4_release.txt``).
+``signoff run signoff/mci_eco1.toml --release -j 14`` on the same clone,
+after the invocation, is run V4 (``runs/v4_release.txt``). It took 24.3
+minutes and ended in **SIGNOFF FAIL** with 30 checks passed: the release
+bars fail an open item, and electrical is the only one.

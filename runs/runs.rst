@@ -52,6 +52,7 @@ hand-off run compares the timing models with flat timing of the block.
    C4    c4_eco_layout           ECO GDS        +0.42 [2] 0.00     +0.27   95 edges  not run 6.41 mm2 die      5 pins over slew, 222 added
    H6    h6_handoff              hand-off views                                                                views of C4, pins as 1.0
    R11   r11_signoff             GDS, sign-off  +0.085    0.00     +0.056  95 edges  0       6.41 mm2 die      1.2 PASS, 1.3 OPEN on slew
+   V4    v4_release.txt          release run    +0.085    0.00     +0.056  95 edges  0       6.41 mm2 die      SIGNOFF FAIL with --release
    ===== ======================= ============== ========= ======== ======= ========= ======= ================= ============================
 
 [1] The flow's own slack of the kept design at ss and ff (``make gate``), not

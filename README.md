@@ -73,7 +73,7 @@ and netlist come out the same.
 | 1.0 | `2c5b41e` | `318c67b` | R4, V1: SIGNOFF PASS, 29 checks with `--release` | 58.5 mW | 262.0 mW | 0.315 / 0.174 / 0.117 ns | 3.64 to 3.96 ns | 1,324 |
 | 1.1 | `5bc7cac` | `100b61e` | R5: SIGNOFF OPEN, 28 checks passed, the power goal open; V2: SIGNOFF FAIL with `--release` | 42.2 mW | 245.9 mW | 0.252 / 0.156 / 0.110 ns | 3.59 to 3.84 ns | 1,549 |
 | 1.2 | `3dd8642` | `3c510d0`, `c14cc90` | R7, R8, R9: SIGNOFF PASS, 29 checks; V3: SIGNOFF PASS with `--release`, 30 checks; R10, R11: SIGNOFF PASS again | 40.8 mW | 224.0 mW | 0.246 / 0.176 / 0.133 ns | 3.67 to 3.91 ns | 1,025 |
-| 1.3 (not signed off) | `ceaad37` (`make eco`) | this commit | R11: SIGNOFF OPEN, 29 checks passed, slew open (5 pins, 1.046 ns); V4: release run; R10 (run C3's layout): SIGNOFF FAIL | not measured | 224.1 mW | 0.259 / 0.185 / 0.138 ns | 3.67 to 3.93 ns | 0 added |
+| 1.3 (not signed off) | `ceaad37` (`make eco`) | this commit | R11: SIGNOFF OPEN, 29 checks passed, slew open (5 pins, 1.046 ns); V4: SIGNOFF FAIL with `--release`, 30 checks passed, the same miss; R10 (run C3's layout): SIGNOFF FAIL | not measured | 224.1 mW | 0.259 / 0.185 / 0.138 ns | 3.67 to 3.93 ns | 0 added |
 
 Release 1.2 is the layout of commit `3dd8642`. Each SRAM port's clock is
 gated in the bank wrapper on the port's select, the select's copy from the
@@ -107,7 +107,7 @@ and release 1.3 with `signoff/mci_eco1.toml`.
 The table gives release 1.3's figures against release 1.2's. Run C4 is the
 ECO layout, run R11 its sign-off from a clean clone (which rebuilt run C4's
 final DEF byte for byte), run H6 its hand-off views and run V4 its release
-run.
+run, which fails on the same open item.
 
 | Figure | Release 1.2 | Release 1.3 | Target | Run |
 |---|---|---|---|---|

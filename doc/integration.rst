@@ -308,6 +308,9 @@ of its own. The rules of the specification, section 5.2, are:
   block has no capture mode. A capture cycle of an ATPG pattern set would
   run the core in the same way, so it would need the SRAM selects held
   inactive, which the RTL does not do.
+- After shift, DONE, IRQ_ENABLE, ``irq`` and the counters keep shifted
+  values until ``presetn``, and the configuration registers until they are
+  written.
 
 In shift both resets are held inactive (high) by the tester, and
 ``scan_mode`` bypasses the synchronizers.
@@ -337,7 +340,8 @@ description, section 2, and the specification, sections 4.2 and 4.5.
    Errors                              RRESP not 0 counted in AXI_ERRORS, data used as received
    ``m_axi_rlast``                     not used, since beats are counted
    Read rate needed                    128 beats of 32 bytes per 144 cycles (160 at a row's first tile)
-   Full block rate held up to          75 cycles from address to first data beat
+   Full block rate held up to          75 cycles from the address handshake to the first data
+                                       handshake of the burst, where 1 is the next ``clk`` edge
    =================================== =============================================================
 
 The 128 beats per 144 cycles are 3.0 GB/s at 106 MHz. With 48 bursts in
@@ -403,7 +407,9 @@ In shift ``scan_mode`` and ``scan_en`` are both 1 (specification, section
 5.4). ``scan_mode`` bypasses the reset synchronizers, and ``scan_en`` loads
 every flop from its chain and opens the clock gates, the SRAM port gates
 among them. Both clocks run at 25 MHz (40 ns) and both resets are held high.
-A core reset must follow shift before functional operation (section 6). In
+A core reset must follow shift before functional operation, and the APB
+registers hold shifted values until ``presetn`` and the configuration writes
+(section 6). In
 func both ports are held at 0, ``scan_in`` is timed with the AXI port's
 budget so that each chain's first flop keeps its checks, and ``scan_out`` is
 a false path. A pattern shifts through each

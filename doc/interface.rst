@@ -93,7 +93,8 @@ sidebands hold, and the block's pipeline stops behind it.
 
 The port follows APB3. A transfer completes in its access phase when
 ``apb_pready`` is high, which is at once except after ``presetn`` (section
-5.2 of the specification). Addresses are word offsets within a 4 KB space;
+5.2 of the specification). A write takes effect at the ``pclk`` edge before
+the one that completes it. Addresses are word offsets within a 4 KB space;
 an access to an unlisted offset, or a write to a read-only register, is
 refused with ``apb_pslverr`` and has no effect, and its read data is 0.
 
@@ -121,7 +122,8 @@ IRQ_ENABLE are ignored. AXI_ERRORS saturates at 65,535. CLASS3_COUNT needs
 no limit, since a frame has at most 32,400 records, and records dropped
 before ``vec_sof`` are not counted. LATENCY
 counts cycles as section 4.4 of the specification defines them and saturates
-at 255. Before the first completed frame the three counters read 0.
+at 255. Before the first completed frame the three counters read 0, and
+``presetn`` clears them.
 
 CONFIDENCE bit 12, CLASS3_FALLBACK, exists from release 1.3 on. When the
 value that a frame's START sampled is 1, every class 3 block of that frame
@@ -139,8 +141,9 @@ their values through ``presetn``. A write whose value breaks the field rules
 above (a nonzero bit that must be 0, or a field outside its range) is refused
 with ``apb_pslverr`` and leaves the register unchanged. A write while a START
 request is waiting for the core's acknowledge is refused in the same way,
-since the core may be sampling the registers. A write while a frame runs is
-taken and applies from the next START.
+since the core may be sampling the registers. At the rated clocks this lasts
+at most 3 ``pclk`` cycles after the START access. A write while a frame runs
+is taken and applies from the next START.
 
 5.2 START, BUSY and DONE
 ------------------------
@@ -166,18 +169,21 @@ address or resource.
 
 .. table:: Outcomes of meeting requests
 
-   ==================================================== ==========================================
-   Case                                                 Outcome
-   ==================================================== ==========================================
-   START while BUSY                                     refused, running frame unchanged
-   START while the core is in reset                     refused
-   Configuration write while START waits for the core   refused, register unchanged
-   Configuration write while a frame runs               taken, used from the next START
-   DONE clear and done request in one cycle             DONE set
-   START and DONE set                                   START clears DONE, later done sets it
-   Fill write and window read, same bank and cycle      both proceed, never on one address
-   Burst order within the groups being filled           free
-   ``vec_sof`` within a frame                           ignored
-   ``rst_n`` during a frame                             frame abandoned, no DONE
-   ``presetn`` during a frame                           frame completes, DONE set at its end
-   ==================================================== ==========================================
+   ======================================================= =================================================
+   Case                                                    Outcome
+   ======================================================= =================================================
+   START while BUSY                                        refused, running frame unchanged
+   START while the core is in reset                        refused
+   Configuration write while START waits for the core      refused, register unchanged
+   Configuration write while a frame runs                  taken, used from the next START
+   DONE clear and done request in one cycle                DONE set
+   START and DONE set                                      START clears DONE, later done sets it
+   Fill write and window read, same bank and cycle         both proceed, never on one address
+   Burst order within the groups being filled              free
+   ``vec_sof`` within a frame                              ignored
+   ``rst_n`` during a frame                                frame abandoned, no DONE
+   ``presetn`` during a frame                              frame completes, DONE set at its end
+   ``presetn`` in the last cycle of a write                the write is done
+   ``presetn`` before the core has taken a START's request START dropped, BUSY 0 once ``apb_pready`` is high
+   ``rst_n`` or ``presetn`` while the done request crosses DONE set with that frame's counters, or not set
+   ======================================================= =================================================

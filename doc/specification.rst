@@ -357,8 +357,10 @@ At 18 cycles a block the pixel rate is 64 x 106 / 18 = 376.9 Mpix/s, against
 297 Mpix/s for 1080p at 120 Hz with blanking. A tile needs 128 beats (160 for
 a row's first tile) in 144 cycles of the bus. With 48 two-beat bursts in
 flight the fetch keeps that rate up to a memory latency of
-``48 * 2 / (128 / 144) - 2 = 106`` cycles from address to first data beat;
-the block rate is stated for memory latencies up to 75 cycles.
+``48 * 2 / (128 / 144) - 2 = 106`` cycles from the address handshake to the
+first data handshake of the burst; the block rate is stated for memory
+latencies up to 75 cycles. A latency of 1 puts the first data handshake at
+the ``clk`` edge right after the address handshake.
 
 5. Clocks, resets and modes
 ===========================
@@ -410,10 +412,10 @@ START raises a request level from ``pclk``. The core, once idle and having
 seen the request low since its reset, samples the configuration registers,
 starts the frame and raises its acknowledge; the request then falls and the
 acknowledge follows. The configuration registers are held stable from START
-until the acknowledge has been seen. At the frame's end the core holds its
-counters and raises a done request; the APB side captures the counters, sets
-DONE and acknowledges, and both levels fall in turn. Every level crosses
-through ``mci_sync``.
+until the acknowledge has been seen. At the frame's end, once its last beat
+has been taken, the core holds its counters and raises a done request; the
+APB side captures the counters, sets DONE and acknowledges, and both levels
+fall in turn. Every level crosses through ``mci_sync``.
 
 5.4 Modes
 ---------
@@ -440,6 +442,10 @@ the gates pass during the reset close it (section 5.5). An edge with
 ``scan_en`` low outside the reset runs the core on its shifted state, which
 can access one port of a macro while the other is held open. The block has
 no capture mode.
+
+On the APB side, DONE, IRQ_ENABLE, ``irq`` and the counters keep shifted
+values until ``presetn``, and the configuration registers until they are
+written.
 
 5.5 SRAM port clocks
 --------------------

@@ -101,11 +101,12 @@ def field_vectors(rng, count, vx, vy, spread):
 # -----------------------------------------------------------------------------
 
 def write_case(root, name, previous, following, records, tiles, rows, phase,
-               conf_low, conf_slope, pitch, previous_base, next_base, expected=None):
+               conf_low, conf_slope, pitch, previous_base, next_base, expected=None,
+               class3_fallback=0):
     width = 64 * tiles
     height = 8 * rows
     beats = model.interpolate(previous, following, records, tiles, rows, phase,
-                              conf_low, conf_slope)
+                              conf_low, conf_slope, class3_fallback)
     if expected is not None and expected != beats:
         raise SystemExit(f"{name}: model disagrees with the independent expectation")
 
@@ -121,8 +122,8 @@ def write_case(root, name, previous, following, records, tiles, rows, phase,
 
     class3 = sum(1 for r in records if (r >> 30) == 3)
     config = [previous_base, next_base, pitch, (rows << 8) | tiles, phase,
-              (conf_slope << 8) | conf_low, len(records), len(beats), class3,
-              image_base, len(words)]
+              (class3_fallback << 12) | (conf_slope << 8) | conf_low,
+              len(records), len(beats), class3, image_base, len(words)]
 
     folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
@@ -137,6 +138,29 @@ def write_case(root, name, previous, following, records, tiles, rows, phase,
     dump("memory.hex", words, 8)
     dump("vectors.hex", records, 8)
     dump("expected.hex", beats, 16)
+    return beats
+
+
+def class3_vectors(rng, count):
+    """Moving blocks of every class and confidence, about half of them class 3."""
+    records = []
+    for _ in range(count):
+        vx = rng.getrandbits(7) - 64
+        vy = rng.getrandbits(5) - 16
+        block_class = 3 if rng.getrandbits(1) else rng.getrandbits(2) % 3
+        records.append(model.pack_record(vx, vy, rng.getrandbits(6), block_class))
+    return records
+
+
+def fallback_records(records):
+    """Class 3 records at confidence 0, which gives them the fallback alone."""
+    result = []
+    for record in records:
+        vx, vy, confidence, block_class = model.unpack_record(record)
+        if block_class == 3:
+            confidence = 0
+        result.append(model.pack_record(vx, vy, confidence, block_class))
+    return result
 
 
 def pan_expectation(picture, dx, dy, tiles, rows):
@@ -227,6 +251,23 @@ def main():
                field_vectors(rng, 720, 8, 4, 3), 30, 3, phase=4, conf_low=24,
                conf_slope=2, pitch=4096, previous_base=0x40000000,
                next_base=0x40000000 + 4096 * 24)
+
+    # Each setting gives a pair that differs only in CLASS3_FALLBACK
+    settings = ((0, 0, 3), (2, 12, 1), (4, 30, 2), (5, 6, 0), (8, 20, 3))
+    for index, (phase, conf_low, conf_slope) in enumerate(settings):
+        rng = random.Random(700 + index)
+        previous = textured_picture(rng, 128, 16)
+        following = textured_picture(rng, 128, 16)
+        records = class3_vectors(rng, 32)
+        fallback = model.interpolate(previous, following, fallback_records(records), 2, 2,
+                                     phase, conf_low, conf_slope)
+        blended = write_case(root, f"class3_k{phase}_off", previous, following, records,
+                             phase=phase, conf_low=conf_low, conf_slope=conf_slope, **small)
+        write_case(root, f"class3_k{phase}_on", previous, following, records, phase=phase,
+                   conf_low=conf_low, conf_slope=conf_slope, expected=fallback,
+                   class3_fallback=1, **small)
+        if fallback == blended:
+            raise SystemExit(f"class3_k{phase}: CLASS3_FALLBACK changes no beat")
 
 
 if __name__ == "__main__":

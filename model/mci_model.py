@@ -131,7 +131,9 @@ def blend(p, n, z_prev, z_next, phase, block_class, weight):
     return (weight * compensated + (16 - weight) * fallback + 8) >> 4
 
 
-def mix_weight(confidence, conf_low, conf_slope):
+def mix_weight(confidence, conf_low, conf_slope, block_class=0, class3_fallback=0):
+    if class3_fallback and block_class == 3:
+        return 0
     return min(16, max(0, confidence - conf_low) << conf_slope)
 
 
@@ -139,7 +141,8 @@ def mix_weight(confidence, conf_low, conf_slope):
 # Picture
 # -----------------------------------------------------------------------------
 
-def interpolate(previous, following, records, tiles, rows, phase, conf_low, conf_slope):
+def interpolate(previous, following, records, tiles, rows, phase, conf_low, conf_slope,
+                class3_fallback=0):
     """Output beats (64-bit integers) of one frame, in stream order."""
     width = 64 * tiles
     height = 8 * rows
@@ -151,7 +154,7 @@ def interpolate(previous, following, records, tiles, rows, phase, conf_low, conf
         vx, vy, confidence, block_class = unpack_record(record)
         dpx, dnx = offsets(vx, phase)
         dpy, dny = offsets(vy, phase)
-        weight = mix_weight(confidence, conf_low, conf_slope)
+        weight = mix_weight(confidence, conf_low, conf_slope, block_class, class3_fallback)
         for row in range(8):
             for half in range(2):
                 beat = 0

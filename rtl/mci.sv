@@ -88,6 +88,7 @@ module mci
   logic [3:0]  cfg_phase;
   logic [5:0]  cfg_conf_low;
   logic [1:0]  cfg_conf_slope;
+  logic        cfg_class3_fallback;
   logic [15:0] axi_error_count;
   logic [15:0] class3_count;
   logic [7:0]  latency_min;
@@ -117,6 +118,7 @@ module mci
     .cfg_phase       (cfg_phase),
     .cfg_conf_low    (cfg_conf_low),
     .cfg_conf_slope  (cfg_conf_slope),
+    .cfg_class3_fallback (cfg_class3_fallback),
     .axi_error_count (axi_error_count),
     .class3_count    (class3_count),
     .latency_min     (latency_min),
@@ -259,6 +261,7 @@ module mci
     .cfg_phase          (cfg_phase),
     .cfg_conf_low       (cfg_conf_low),
     .cfg_conf_slope     (cfg_conf_slope),
+    .cfg_class3_fallback (cfg_class3_fallback),
     .vector_valid       (vector_valid),
     .vector_ready       (vector_ready),
     .vector_data        (vector_data),

@@ -14,6 +14,7 @@ module mci_block_stager
   input  logic [3:0]                 cfg_phase,
   input  logic [5:0]                 cfg_conf_low,
   input  logic [1:0]                 cfg_conf_slope,
+  input  logic                       cfg_class3_fallback,
   input  logic                       vector_valid,
   output logic                       vector_ready,
   input  logic [31:0]                vector_data,
@@ -213,6 +214,7 @@ module mci_block_stager
   logic signed [6:0]              confidence_excess;
   logic [8:0]                     excess_shifted;
   logic [4:0]                     mix_weight;
+  logic                           mix_fallback;
   logic signed [14:0]             offset_x [FRAMES];
   logic signed [14:0]             offset_y [FRAMES];
   logic signed [7:0]              clamped_x [FRAMES];
@@ -243,9 +245,10 @@ module mci_block_stager
   // Mix weight
   assign confidence_excess = $signed({1'b0, vector_confidence}) - $signed({1'b0, cfg_conf_low});
   assign excess_shifted    = {3'b0, confidence_excess[5:0]} << cfg_conf_slope;
+  assign mix_fallback      = confidence_excess[6] | (cfg_class3_fallback & (vector_class == 2'd3));
 
   always_ff @(posedge precompute_clock) begin
-    mix_weight <= confidence_excess[6] ? 5'd0 : (excess_shifted >= 9'd16 ? 5'd16 : excess_shifted[4:0]);
+    mix_weight <= mix_fallback ? 5'd0 : (excess_shifted >= 9'd16 ? 5'd16 : excess_shifted[4:0]);
   end
 
   // dp = (1 - k v) >> 2 and dn = dp + 2 v = (1 + (8 - k) v) >> 2. PHASE is

@@ -32,6 +32,7 @@ module mci_registers (
   output logic [3:0]  cfg_phase,
   output logic [5:0]  cfg_conf_low,
   output logic [1:0]  cfg_conf_slope,
+  output logic        cfg_class3_fallback,
   input  logic [15:0] axi_error_count,
   input  logic [15:0] class3_count,
   input  logic [7:0]  latency_min,
@@ -200,7 +201,7 @@ module mci_registers (
     else if (hit_phase)
       field_ok = apb_pwdata[31:4] == 28'd0 && apb_pwdata[3:0] <= 4'd8;
     else if (hit_confidence)
-      field_ok = apb_pwdata[31:10] == 22'd0 && apb_pwdata[7:6] == 2'd0;
+      field_ok = apb_pwdata[31:13] == 19'd0 && apb_pwdata[11:10] == 2'd0 && apb_pwdata[7:6] == 2'd0;
   end
 
   // ---------------------------------------------------------------------------
@@ -215,6 +216,7 @@ module mci_registers (
   logic [3:0]  phase;
   logic [5:0]  conf_low;
   logic [1:0]  conf_slope;
+  logic        class3_fallback;
   logic        irq_enable;
   logic        irq_enable_next;
   logic        done;
@@ -268,8 +270,9 @@ module mci_registers (
     if (accepted && hit_phase)
       phase <= apb_pwdata[3:0];
     if (accepted && hit_confidence) begin
-      conf_low   <= apb_pwdata[5:0];
-      conf_slope <= apb_pwdata[9:8];
+      conf_low        <= apb_pwdata[5:0];
+      conf_slope      <= apb_pwdata[9:8];
+      class3_fallback <= apb_pwdata[12];
     end
   end
 
@@ -323,7 +326,7 @@ module mci_registers (
       PITCH[11:2]:        read_value[15:5]  = pitch;
       SIZE[11:2]:         read_value[15:0]  = {rows, 3'd0, tiles};
       PHASE[11:2]:        read_value[3:0]   = phase;
-      CONFIDENCE[11:2]:   read_value[9:0]   = {conf_slope, 2'd0, conf_low};
+      CONFIDENCE[11:2]:   read_value[12:0]  = {class3_fallback, 2'd0, conf_slope, 2'd0, conf_low};
       AXI_ERRORS[11:2]:   read_value[15:0]  = axi_errors;
       CLASS3_COUNT[11:2]: read_value[15:0]  = class3_records;
       LATENCY[11:2]:      read_value[15:0]  = {latency_greatest, latency_least};
@@ -386,6 +389,7 @@ module mci_registers (
       cfg_phase      <= phase;
       cfg_conf_low   <= conf_low;
       cfg_conf_slope <= conf_slope;
+      cfg_class3_fallback <= class3_fallback;
     end
   end
 

@@ -119,7 +119,8 @@ reason = "four-phase start and done handshakes and the running level, one bit ea
 [[crossing]]
 scheme = "qualified"
 from   = ["u_registers.prev_base", "u_registers.next_base", "u_registers.pitch", "u_registers.tiles",
-          "u_registers.rows", "u_registers.phase", "u_registers.conf_low", "u_registers.conf_slope"]
+          "u_registers.rows", "u_registers.phase", "u_registers.conf_low", "u_registers.conf_slope",
+          "u_registers.class3_fallback"]
 reason = "frame configuration, whose writes are refused while a START request waits, taken on clk only by the start that follows the synchronized request"
 
 [[crossing]]

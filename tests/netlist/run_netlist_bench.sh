@@ -47,7 +47,8 @@ mkdir -p "$build/logs"
 # Each run with the frames its log must report, in order. The vectors run
 # sweeps every phase with the vector corners and reaches every offset clamp,
 # the still run sweeps every phase with zero vectors, and the workload gives
-# the block rate across the full width at five memory latencies.
+# the block rate across the full width at five memory latencies. A monitor
+# bound to the top gives each frame's longest interval between block starts.
 runs=(
   "+test=vectors|vectors_k0 vectors_k1 vectors_k2 vectors_k3 vectors_k4 vectors_k5 vectors_k6 vectors_k7 vectors_k8"
   "+test=still|still_k0 still_k1 still_k2 still_k3 still_k4 still_k5 still_k6 still_k7 still_k8"
@@ -66,6 +67,7 @@ for macro in tomllib.load(open("signoff/mci.toml", "rb"))["macro"]:
     for model in macro["model"]:
         print(model)')
 models=("${macro_models[@]}" "$kit/primitives.v" "$kit/sky130_fd_sc_hd.v")
+monitor=tests/netlist/mci_rate_monitor.sv
 
 if [ -z "$netlist" ]; then
   mapfile -t design < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
@@ -216,7 +218,7 @@ flags=(--binary --timing -j 4 --build-jobs 4
 # The C++ of a netlist takes 16 minutes at Verilator's default -Os and 5 at
 # -O1, where the runs are about a quarter slower. An unchanged build is kept.
 flags+=(-MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1")
-stamp=$( { echo "${flags[*]}"; sha256sum "${models[@]}" "${design[@]}" "${bench[@]}"; } | sha256sum)
+stamp=$( { echo "${flags[*]}"; sha256sum "${models[@]}" "${design[@]}" "$monitor" "${bench[@]}"; } | sha256sum)
 if [ -x "$build/obj/mci_tb" ] && [ "$(cat "$build/stamp" 2>/dev/null)" = "$stamp" ]; then
   echo "build of $name is up to date in $build/obj"
 else
@@ -224,7 +226,7 @@ else
   rm -rf "$build/obj" "$build/stamp"
   began=$SECONDS
   timeout "$build_timeout" verilator "${flags[@]}" --Mdir "$build/obj" \
-      "${models[@]}" "${design[@]}" "${bench[@]}" > "$build/build.log" 2>&1
+      "${models[@]}" "${design[@]}" "$monitor" "${bench[@]}" > "$build/build.log" 2>&1
   status=$?
   if [ $status -ne 0 ] || [ ! -x "$build/obj/mci_tb" ]; then
     [ $status -eq 124 ] && echo "FAIL build timed out after $build_timeout s"
@@ -259,7 +261,7 @@ done
 # Figures
 # =============================================================================
 
-watched=(tb tests/cases design.json)
+watched=(tb tests/cases tests/netlist design.json)
 if [ -z "$netlist" ]; then
   source_note="RTL of design.json"
   watched+=(rtl)
@@ -281,8 +283,10 @@ runs_list, run_timeout, source_note, commit = sys.argv[1:5]
 
 FRAME = re.compile(r"^frame (\S+)\s+memory_latency\s+(\d+)\s+block_cycles\s+(\d+\.\d+)\s+"
                    r"latency (\d+)\.\.(\d+)\s+bursts \d+\s+most_outstanding \d+(\s+with stalls)?$")
+INTERVAL = re.compile(r"^blocks longest_interval (\d+)$")
 LATENCY = 29
-BLOCK_CYCLES = 18.0
+BLOCK_CYCLES = 18
+RATE_LATENCY = 75
 
 
 def words(path):
@@ -341,7 +345,7 @@ for status, seconds, log, entry in entries:
         problems.append(f"timed out after {run_timeout} s")
     elif status != "0":
         problems.append(f"exit {status}")
-    text = [line for line in lines if not line.startswith("- ")]
+    text = [line for line in lines if not line.startswith("- ") and not INTERVAL.match(line)]
     if not text or text[-1] != "BENCH PASS":
         problems.append("no BENCH PASS at the end")
     for line in lines:
@@ -354,26 +358,30 @@ for status, seconds, log, entry in entries:
         problems.append("no FIGURE block_cycles line")
 
     frame_lines = [line for line in lines if line.startswith("frame ")]
+    intervals = [int(match.group(1)) for match in map(INTERVAL.match, lines) if match]
     if len(frame_lines) != len(expected):
         problems.append(f"{len(frame_lines)} frame lines, expected {len(expected)}")
+    if len(intervals) != len(expected):
+        problems.append(f"{len(intervals)} interval lines, expected {len(expected)}")
     for index, case in enumerate(expected):
         phase, vectors, reached = describe(case)
         line = frame_lines[index] if index < len(frame_lines) else ""
         match = FRAME.match(line)
-        if not match or match.group(1) != case:
-            problems.append(f"frame line for {case} missing or unparsed")
+        if not match or match.group(1) != case or index >= len(intervals):
+            problems.append(f"frame or interval line for {case} missing or unparsed")
             rows.append([plusargs, case, str(phase), vectors, limits_text(reached), "-", "-", "-", "FAIL"])
             continue
-        memory_latency, block_cycles = match.group(2), float(match.group(3))
+        memory_latency, longest = int(match.group(2)), intervals[index]
         least, greatest = int(match.group(4)), int(match.group(5))
         verdict = "pass"
-        if least != LATENCY or greatest != LATENCY or abs(block_cycles - BLOCK_CYCLES) > 0.005 or match.group(6):
-            problems.append(f"{case}: {block_cycles:.2f} cycles a block, latency {least}..{greatest}")
+        if least != LATENCY or greatest != LATENCY or match.group(6) or memory_latency > RATE_LATENCY \
+                or longest > BLOCK_CYCLES:
+            problems.append(f"{case}: {longest} cycles between two block starts, latency {least}..{greatest}")
             verdict = "FAIL"
         phases.add(phase)
         reached_all |= reached
-        rows.append([plusargs, case, str(phase), vectors, limits_text(reached), memory_latency,
-                     f"{block_cycles:.2f}", f"{least}..{greatest}", verdict])
+        rows.append([plusargs, case, str(phase), vectors, limits_text(reached), str(memory_latency),
+                     str(longest), f"{least}..{greatest}", verdict])
     if problems:
         failures.append((plusargs, log, problems))
         for row in rows:
@@ -388,7 +396,7 @@ if reached_all != corners:
     failures.append(("set", "", [f"offset clamps not reached: {limits_text(corners - reached_all)}"]))
 
 header = ["run", "frame", "k", "vx, vy (conditioned)", "offset clamps reached",
-          "memory latency", "block_cycles", "latency", "result"]
+          "memory latency", "longest interval", "latency", "result"]
 widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
 print(f"source  {source_note}")
 print(f"commit  {commit}")
@@ -397,6 +405,9 @@ print("  ".join("-" * width for width in widths))
 for row in rows:
     print("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
 print(f"phases run: {' '.join(str(k) for k in sorted(phases))}; offset clamps reached: {limits_text(reached_all)}")
+judged = [int(row[6]) for row in rows if row[6].isdigit()]
+if judged:
+    print(f"longest interval between block starts: {max(judged)} cycles over {len(judged)} frames")
 for plusargs, log, problems in failures:
     for problem in problems[:6]:
         print(f"FAIL {plusargs}: {problem}" + (f" ({log})" if log else ""))

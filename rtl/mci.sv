@@ -154,7 +154,7 @@ module mci
   // Tile fetcher and frame windows
   // ---------------------------------------------------------------------------
 
-  logic [1:0]   group_release;
+  logic         group_release;
   logic         group_filled;
   logic [5:0]   prev_wr_enable;
   logic [47:0]  prev_wr_address;

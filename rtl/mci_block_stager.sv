@@ -18,7 +18,7 @@ module mci_block_stager
   input  logic                       vector_valid,
   output logic                       vector_ready,
   input  logic [31:0]                vector_data,
-  output logic [1:0]                 group_release,
+  output logic                       group_release,
   input  logic                       group_filled,
   output logic [BANKS-1:0]           prev_rd_enable,
   output logic [BANKS*8-1:0]         prev_rd_address,
@@ -73,6 +73,8 @@ module mci_block_stager
   logic [7:0]  rows_left;
   logic        top_row;
   logic [13:0] fill_threshold;
+  logic [13:0] start_threshold;
+  logic        frame_first;
   logic [3:0]  coloc_quotient;
   logic [1:0]  coloc_half;
   logic        last_tile;
@@ -88,6 +90,7 @@ module mci_block_stager
   assign bottom_row = rows_left == 8'd0;
   assign tile_end   = block_in_tile == 3'd7;
   assign row_end    = tile_end & last_tile;
+  assign frame_first = top_row & first_tile & (block_in_tile == 3'd0);
 
   // Co-located window column kept as quotient by 6 (bank address) and half
   // the remainder (bank / 2), since the column is always even. It steps by 4
@@ -108,6 +111,7 @@ module mci_block_stager
       rows_left       <= '0;
       top_row         <= 1'b0;
       fill_threshold  <= '0;
+      start_threshold <= '0;
       coloc_quotient  <= '0;
       coloc_half      <= '0;
     end else if (frame_start) begin
@@ -117,6 +121,7 @@ module mci_block_stager
       rows_left       <= cfg_rows - 8'd1;
       top_row         <= 1'b1;
       fill_threshold  <= 14'd3;
+      start_threshold <= (cfg_rows != 8'd1 || cfg_tiles >= 5'd3) ? 14'd6 : 14'({cfg_tiles, 1'b1});
       coloc_quotient  <= 4'd1;
       coloc_half      <= 2'd1;
     end else if (position_step) begin
@@ -156,6 +161,22 @@ module mci_block_stager
   logic [3:0]         vector_coloc_quotient;
   logic [1:0]         vector_coloc_half;
 
+  // Groups filled before a block's reads. Blocks 0 to 3 never reach a
+  // tile's third group, so they wait for the first two only. The frame's
+  // first block waits until the ring is full, which gives the narrow
+  // pictures their lead on the fetch.
+  logic [13:0] threshold;
+
+  always_comb begin
+    if (frame_first) begin
+      threshold = start_threshold;
+    end else if (block_in_tile[2]) begin
+      threshold = fill_threshold;
+    end else begin
+      threshold = fill_threshold - 14'd1;
+    end
+  end
+
   // One record at a time runs through the precompute stages
   assign vector_ready  = (precompute_step == 4'd0) & ~queued_valid;
   assign vector_accept = vector_valid & vector_ready;
@@ -177,9 +198,9 @@ module mci_block_stager
     vector_last_tile       <= last_tile;
     vector_top             <= top_row;
     vector_bottom          <= bottom_row;
-    vector_frame_first     <= top_row & first_tile & (block_in_tile == 3'd0);
+    vector_frame_first     <= frame_first;
     vector_frame_last      <= row_end & bottom_row;
-    vector_threshold       <= fill_threshold;
+    vector_threshold       <= threshold;
     vector_coloc_quotient  <= coloc_quotient;
     vector_coloc_half      <= coloc_half;
   end
@@ -391,6 +412,7 @@ module mci_block_stager
   logic                           queue_load;
   logic                           block_start;
   logic [13:0]                    filled_count;
+  logic [13:0]                    filled_next;
   logic                           window_ready;
 
   assign queue_load = precompute_step == PRECOMPUTED;
@@ -466,17 +488,17 @@ module mci_block_stager
   end
 
   // Window fill
+  // The count takes a group filled in this cycle. A block's first read
+  // then still reaches its macro four edges after the group's last write.
+  assign filled_next = frame_start ? '0 : filled_count + 14'(group_filled);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       filled_count <= '0;
       window_ready <= 1'b0;
     end else begin
-      if (frame_start) begin
-        filled_count <= '0;
-      end else if (group_filled) begin
-        filled_count <= filled_count + 14'd1;
-      end
-      window_ready <= queued_valid & (filled_count >= queued_threshold);
+      filled_count <= filled_next;
+      window_ready <= queued_valid & (filled_next >= queued_threshold);
     end
   end
 
@@ -604,7 +626,7 @@ module mci_block_stager
   logic                  read_issue;
   logic [BANKS-1:0][7:0] request_address [FRAMES];
   logic [4:0]            request_slot;
-  logic [1:0]            request_release;
+  logic                  request_release;
   logic [READ_SLOTS-1:0] capture_next;
   logic [READ_SLOTS-1:0] capture;
 
@@ -627,9 +649,18 @@ module mci_block_stager
     end
   end
 
+  // A tile's first and second groups are last read by shifted line S8, one
+  // slot before the last. The third group of a row's last tile also holds
+  // the co-located line C7, so it goes with the last slot.
   always_ff @(posedge request_clock) begin
     request_slot    <= slot;
-    request_release <= (slot == LAST_SLOT) ? reading_release : 2'd0;
+    if (slot == LAST_SLOT - 5'd1) begin
+      request_release <= reading_release != 2'd0;
+    end else if (slot == LAST_SLOT) begin
+      request_release <= reading_release == 2'd2;
+    end else begin
+      request_release <= 1'b0;
+    end
   end
 
   // The macros latch a request two cycles after it leaves here, whatever
@@ -652,12 +683,13 @@ module mci_block_stager
   assign next_rd_address  = request_address[1];
   assign block_read_start = capture[0];
 
-  // Release with the last request rather than two cycles later, when the
-  // banks latch it. A fill of the freed group needs at least an address
-  // beat, a data beat, the input and buffer registers and the bank's pin
-  // register, so its first write lands after this read. The earlier release
-  // gives row starts their margin at a memory latency of 75 cycles.
-  assign group_release = read_issue ? request_release : 2'd0;
+  // Release with the last request that can touch the group rather than two
+  // cycles later, when the banks latch it. A fill of the freed group needs
+  // at least an address beat, a data beat, the input and buffer registers
+  // and the bank's pin register, so its first write lands after this read.
+  // The earlier release gives row starts their margin at a memory latency
+  // of 75 cycles.
+  assign group_release = read_issue & request_release;
 
   // ===========================================================================
   // Staging lines

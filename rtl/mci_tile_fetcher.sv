@@ -40,7 +40,7 @@ module mci_tile_fetcher
   output logic [BANKS*WORD_BITS-1:0] next_wr_data,
 
   // Stager handshake and status
-  input  logic [1:0]                 group_release,
+  input  logic                       group_release,
   output logic                       group_filled,
   output logic [15:0]                axi_error_count
 );
@@ -92,8 +92,9 @@ module mci_tile_fetcher
   logic         claim;
 
   // A release frees its ring group in the same cycle. The third group of a
-  // row's first tile has only one tile time from that release to its use.
-  assign ring_free = (groups_in_use != 3'(RING_GROUPS)) || (group_release != 2'd0);
+  // row's first tile has one tile and four blocks from that release to its
+  // first use.
+  assign ring_free = (groups_in_use != 3'(RING_GROUPS)) || group_release;
   assign claim     = (state == FETCH_CLAIM) && ring_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -102,7 +103,7 @@ module mci_tile_fetcher
     end else if (frame_start) begin
       groups_in_use <= '0;
     end else begin
-      groups_in_use <= groups_in_use + {2'b0, claim} - {1'b0, group_release};
+      groups_in_use <= groups_in_use + {2'b0, claim} - {2'b0, group_release};
     end
   end
 
@@ -157,8 +158,11 @@ module mci_tile_fetcher
   assign crossing    = wide && (&line_address[6:0]);
   assign burst_final = !crossing || split_second;
 
+  // A burst's last beat frees its place for an allocation in the same
+  // cycle. The memory counts the burst out at that beat, a cycle before the
+  // new address can reach it.
   assign issuing    = (state == FETCH_ISSUE) || claim;
-  assign allocate   = issuing && (outstanding != 6'(MAX_BURSTS)) && (ar_count != 2'd2);
+  assign allocate   = issuing && ((outstanding != 6'(MAX_BURSTS)) || burst_done) && (ar_count != 2'd2);
   assign line_done  = allocate && burst_final && frame_select;
   assign group_done = line_done && last_line;
   assign row_done   = group_done && (groups_left == '0);

@@ -3,6 +3,46 @@
 // -----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
+
+// =============================================================================
+// Core clock
+// =============================================================================
+
+package mci_sram_port_pkg;
+
+  bit       in_shift = 0;
+  realtime  clock_interval = 0.0;
+
+endpackage
+
+// Last interval between clk edges, and the test mode
+module mci_sram_port_clock (
+  input logic clk,
+  input logic scan_mode
+);
+
+  realtime  last_edge = 0.0;
+
+  always @(posedge clk) begin
+    if (last_edge > 0.0) mci_sram_port_pkg::clock_interval = $realtime - last_edge;
+    last_edge = $realtime;
+  end
+
+  // The mode is read at every edge as well, because a simulator need not
+  // give an event for a scan_mode set from time 0
+  always @(scan_mode or posedge clk) mci_sram_port_pkg::in_shift = scan_mode === 1'b1;
+
+endmodule
+
+bind mci mci_sram_port_clock u_port_clock (
+  .clk       (clk),
+  .scan_mode (scan_mode)
+);
+
+// =============================================================================
+// Port check
+// =============================================================================
+
 module mci_sram_port_check (
   input logic       clk0,
   input logic       csb0,
@@ -15,6 +55,7 @@ module mci_sram_port_check (
   typedef enum logic [1:0] {CLOSED, OPEN, UNKNOWN} select_state_t;
 
   real           period_ns = 9.433;
+  real           shift_period_ns = 40.0;
   select_state_t select_state [2] = '{UNKNOWN, UNKNOWN};
   realtime       last_rise [2] = '{0.0, 0.0};
   logic [7:0]    held_address [2];
@@ -44,14 +85,25 @@ module mci_sram_port_check (
 
   // The timer runs on its own because the fault it looks for is a port clock
   // that has stopped.
+
+  // The period is the longer of the mode's (shift_period_ns while scan_mode
+  // is high) and the last interval between clk edges. The clock slows for
+  // shift only after scan_mode rises, and it can stay slow after scan_mode
+  // falls, so neither alone holds across a mode change.
+  function automatic real clock_period();
+    real period = mci_sram_port_pkg::in_shift ? shift_period_ns : period_ns;
+    return mci_sram_port_pkg::clock_interval > period ? mci_sram_port_pkg::clock_interval : period;
+  endfunction
+
   int port;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 9.433;
+    if (!$value$plusargs("shift_period_ns=%f", shift_period_ns)) shift_period_ns = 40.0;
     forever begin
       #(period_ns / 4.0);
       for (port = 0; port < 2; port++)
-        if (select_state[port] != CLOSED && $realtime - last_rise[port] > 1.5 * period_ns
+        if (select_state[port] != CLOSED && $realtime - last_rise[port] > 1.5 * clock_period()
             && !reported[1][port]) begin
           reported[1][port] = 1;
           $error("SRAM port rule: %m at %.3f ns: rule 1, port %0d left %s with no edge since %.3f ns, address 8'h%h",

@@ -33,6 +33,50 @@ repair_timing -setup -setup_margin 0.05
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+
+# Clock leaves far from their flops
+# Legalization moves cells that the global placement left in the channels
+# between the SRAMs by up to 200 um, so a gate copy or leaf buffer can land
+# across a channel from its flops, and its clock pins then miss the slew
+# limit. Such a leaf goes back to the mean place of its flops.
+set leaf_limit [dbu [expr {2 * $clock_leaf_span}]]
+set leaves_moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {__s?dlclkp_\d+$} [[$inst getMaster] getName]]} {
+        set output [$inst findITerm GCLK]
+    } elseif {[string match clk_leaf_* [$inst getName]]} {
+        set output [$inst findITerm X]
+    } else {
+        continue
+    }
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lappend sinks [$iterm getInst]
+    }
+    if {[llength $sinks] == 0} continue
+    if {[lsearch -exact [lmap sink $sinks { [$sink getMaster] isBlock }] 1] >= 0} continue
+    lassign [$inst getLocation] x y
+    set farthest 0
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        lassign [$sink getLocation] sink_x sink_y
+        set farthest [expr {max($farthest, abs($sink_x - $x) + abs($sink_y - $y))}]
+        incr sum_x $sink_x
+        incr sum_y $sink_y
+    }
+    if {$farthest <= $leaf_limit} continue
+    $inst setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    $inst setPlacementStatus PLACED
+    incr leaves_moved
+}
+puts "clock leaves moved back to their flops: $leaves_moved"
+if {$leaves_moved > 0} {
+    detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 

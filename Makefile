@@ -311,214 +311,6 @@ clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOW_DIR)
 
 # =============================================================================
-# Release 1.3: class 3 fallback, a functional ECO on release 1.2's layout
-# =============================================================================
-
-# The patch of the RTL, model, testbench and cases applies to a copy under
-# build/, which the same synthesis script synthesizes. The ECO's layout
-# steps start from release 1.2's routed database, which make builds first.
-ECO_DIR        := $(BUILD)/eco/class3
-ECO_SRC        := $(ECO_DIR)/src
-ECO_PATCH      := eco/class3/class3.patch
-ECO_COPIED     := rtl model tb tests constraints signoff design.json
-ECO_SOURCES    := $(shell find $(ECO_COPIED) -type f -not -name '*.pyc') $(ECO_PATCH)
-ECO_FILES      := $(addprefix $(ECO_SRC)/,$(DESIGN_FILES))
-ECO_SDC        := $(ECO_SRC)/constraints/mci_func.sdc
-ECO_SYNTH_DIR  := $(ECO_DIR)/synth
-ECO_NETLIST    := $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
-ECO_FLOW_DIR   := $(ECO_DIR)/flow
-ECO_CONES      := $(ECO_DIR)/cones.tcl
-
-.PHONY: eco eco-source eco-synth
-
-eco: $(ECO_FLOW_DIR)/final.gds
-eco-source: $(ECO_SRC)/applied
-eco-synth: $(ECO_NETLIST)
-
-# A patch that no longer applies stops the build
-$(ECO_DIR)/source.inputs: FORCE
-	$(call stamp,$(ECO_SOURCES))
-
-$(ECO_SRC)/applied: $(ECO_DIR)/source.inputs
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 --forward --batch --no-backup-if-mismatch --quiet < $(ECO_PATCH)
-	touch $@
-
-$(ECO_FILES) $(ECO_SDC): $(ECO_SRC)/applied
-
-$(ECO_SYNTH_DIR)/synth.inputs: $(ECO_SRC)/applied FORCE | $(KIT_DIR)/lef.list
-	$(call stamp,$(ECO_FILES) $(ECO_SDC) tools/synth.tcl $(KIT_FILES),$(RUN_SYNTH))
-
-$(ECO_NETLIST): $(ECO_SYNTH_DIR)/synth.inputs | $(KIT_DIR)/lef.list
-	$(call synthesize,$(ECO_FILES),$(ECO_SDC),$(ECO_SYNTH_DIR))
-
-# Fan-in cones of the changed registers from the new netlist
-$(ECO_CONES): $(ECO_NETLIST) scripts/eco_cones.py eco/class3/registers.txt
-	$(PYTHON) scripts/eco_cones.py --netlist $(ECO_NETLIST) --registers eco/class3/registers.txt \
-	    $(addprefix --lef ,$(wordlist 2,3,$(shell cat $(KIT_DIR)/lef.list))) --out $@
-
-# Layout steps, each from the last one's database
-ECO_COMMON     := flow/load.tcl flow/settings.tcl flow/scan_chains.tcl eco/class3/common.tcl $(ECO_SDC) \
-                  $(KIT_FILES) $(FLOW_HOOKS)
-ECO_ENV         = FLOW_DIR=$(ECO_FLOW_DIR) KIT_DIR=$(KIT_DIR) NETLIST=$(ECO_NETLIST) SDC=$(ECO_SDC) \
-                  THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS) ECO_CONES=$(ECO_CONES) \
-                  START_CHAINS=$(FLOW_DIR)/reports/scan_chains.txt
-
-$(ECO_FLOW_DIR)/0_start.odb: $(FLOW_DIR)/final.odb
-	mkdir -p $(@D) && cp $< $@
-
-define eco_stage
-$(ECO_FLOW_DIR)/$(1).inputs: FORCE | $(3) $(4) $(ECO_SDC)
-	$$(call stamp,$(3) eco/class3/$(2).tcl $(ECO_COMMON) $(4),$$(RUN_PNR))
-
-$(ECO_FLOW_DIR)/$(1).odb: $(ECO_FLOW_DIR)/$(1).inputs | $(3)
-	@mkdir -p $(ECO_FLOW_DIR)/logs
-	@rm -f $(ECO_FLOW_DIR)/$(1).odb $(ECO_FLOW_DIR)/$(1).def
-	ECO_STAGE=$(1) ECO_PREVIOUS=$(notdir $(basename $(3))) $(ECO_ENV) $$(RUN_PNR) eco/class3/$(2).tcl \
-	    > $(ECO_FLOW_DIR)/logs/$(1).log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/logs/$(1).log; exit 1; }
-endef
-
-# route ROUTED, PLACED, NETS, MORE: routes the nets listed in PLACED's
-# reports beside held wires in a session of its own, splices the routes into
-# PLACED's DEF and saves that as the database ROUTED
-define eco_route
-$(ECO_FLOW_DIR)/$(1).inputs: FORCE | $(ECO_FLOW_DIR)/$(2).odb
-	$$(call stamp,$(ECO_FLOW_DIR)/$(2).def $(ECO_FLOW_DIR)/reports/$(3) eco/class3/route.tcl \
-	    eco/class3/route_join.tcl scripts/def_splice.py $(ECO_COMMON),$$(RUN_PNR))
-
-$(ECO_FLOW_DIR)/$(1).odb: $(ECO_FLOW_DIR)/$(1).inputs | $(ECO_FLOW_DIR)/$(2).odb
-	@rm -f $(ECO_FLOW_DIR)/$(1).odb $(ECO_FLOW_DIR)/$(1).def
-	ROUTE_DEF=$(ECO_FLOW_DIR)/$(2).def ROUTE_NETS=$(ECO_FLOW_DIR)/reports/$(3) \
-	ROUTED_DEF=$(ECO_FLOW_DIR)/$(1)_routes.def $(ECO_ENV) $$(RUN_PNR) eco/class3/route.tcl \
-	    > $(ECO_FLOW_DIR)/logs/$(1).log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/logs/$(1).log; exit 1; }
-	$(PYTHON) scripts/def_splice.py --design $(ECO_FLOW_DIR)/$(2).def --routed $(ECO_FLOW_DIR)/$(1)_routes.def \
-	    --nets $(ECO_FLOW_DIR)/$(1)_routes.def.nets --out $(ECO_FLOW_DIR)/$(1)_spliced.def
-	JOIN_DEF=$(ECO_FLOW_DIR)/$(1)_spliced.def JOIN_STAGE=$(1) $(ECO_ENV) $$(RUN_PNR) eco/class3/route_join.tcl \
-	    > $(ECO_FLOW_DIR)/logs/$(1)_join.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/logs/$(1)_join.log; exit 1; }
-endef
-
-$(eval $(call eco_stage,eco_1_netlist,netlist,$(ECO_FLOW_DIR)/0_start.odb,$(ECO_CONES) $(FLOW_DIR)/reports/scan_chains.txt))
-$(eval $(call eco_stage,eco_2_place,place,$(ECO_FLOW_DIR)/eco_1_netlist.odb))
-$(eval $(call eco_route,eco_3_route,eco_2_place,eco_changed_nets_place.txt))
-$(eval $(call eco_stage,eco_4_repair,repair,$(ECO_FLOW_DIR)/eco_3_route.odb))
-$(eval $(call eco_route,eco_5_route,eco_4_repair,eco_changed_nets_eco_4_repair.txt))
-$(eval $(call eco_stage,eco_6_repair,repair,$(ECO_FLOW_DIR)/eco_5_route.odb))
-$(eval $(call eco_route,eco_7_route,eco_6_repair,eco_changed_nets_eco_6_repair.txt))
-$(eval $(call eco_stage,final,finish,$(ECO_FLOW_DIR)/eco_7_route.odb))
-
-$(ECO_FLOW_DIR)/final.gds.inputs: FORCE | $(ECO_FLOW_DIR)/final.odb
-	$(call stamp,$(ECO_FLOW_DIR)/final.def flow/stream_gds.py $(KIT_DIR)/lef.list $(KIT_DIR)/gds.list)
-
-$(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.gds.inputs | $(ECO_FLOW_DIR)/final.odb
-	@rm -f $@
-	$(PYTHON_EXE) flow/stream_gds.py --def $(ECO_FLOW_DIR)/final.def --top $(DESIGN_TOP) --tech $(GDS_TECH) \
-	    --lef-list $(KIT_DIR)/lef.list --gds-list $(KIT_DIR)/gds.list --out $@ \
-	    > $(ECO_FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/logs/gds.log; exit 1; }
-	@tail -1 $(ECO_FLOW_DIR)/logs/gds.log
-
-# Run C2's incremental route after the first placement, in which the router
-# also moved neighbours and clock nets, kept to repeat that run
-.PHONY: eco-incremental-route
-
-eco-incremental-route: $(ECO_FLOW_DIR)/eco_2_place.odb
-	mkdir -p $(ECO_DIR)/incremental/reports $(ECO_DIR)/incremental/logs
-	cp $(ECO_FLOW_DIR)/eco_2_place.odb $(ECO_DIR)/incremental/
-	$(ECO_ENV) FLOW_DIR=$(ECO_DIR)/incremental $(RUN_PNR) eco/class3/route_incremental.tcl \
-	    > $(ECO_DIR)/incremental/logs/eco_3_route.log 2>&1 || { tail -20 $(ECO_DIR)/incremental/logs/eco_3_route.log; exit 1; }
-	$(PYTHON) scripts/eco_changes.py --start $(FLOW_DIR)/final.def --eco $(ECO_DIR)/incremental/eco_3_route.def \
-	    --changed $(ECO_FLOW_DIR)/reports/eco_changed_nets_place.txt
-
-# Hand-off views of the ECO layout, as those of release 1.2
-.PHONY: eco-handoff
-
-eco-handoff: private THREADS = 4
-eco-handoff: $(ECO_FLOW_DIR)/final.gds
-	$(call handoff_views,$(ECO_FLOW_DIR),$(ECO_DIR)/handoff)
-
-# The frozen check's exceptions of the ECO layout, written into the
-# committed list of the ECO's sign-off configuration
-.PHONY: eco-frozen-except
-
-eco-frozen-except: $(ECO_FLOW_DIR)/final.odb
-	$(PYTHON) scripts/eco_frozen_except.py --reports $(ECO_FLOW_DIR)/reports --out eco/class3/frozen_except.toml
-
-# Global-route overflow of release 1.2's and the ECO's final layouts at the
-# flow's settings, and where it lies
-.PHONY: eco-overflow
-
-eco-overflow: private THREADS = 4
-eco-overflow: $(ECO_FLOW_DIR)/final.odb
-	mkdir -p $(ECO_DIR)/overflow
-	for side in start:$(FLOW_DIR) eco:$(ECO_FLOW_DIR); do \
-	    KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) CHECK_DEF=$${side#*:}/final.def \
-	    CHECK_OUT=$(ECO_DIR)/overflow/$${side%%:*}.rpt $(RUN_PNR) scripts/report_overflow.tcl \
-	        > $(ECO_DIR)/overflow/$${side%%:*}.log 2>&1 || { tail -20 $(ECO_DIR)/overflow/$${side%%:*}.log; exit 1; }; \
-	    echo "$${side%%:*}: $$(grep 'GRT-9038' $(ECO_DIR)/overflow/$${side%%:*}.log | tail -1)"; \
-	done
-
-# Cells and nets of the ECO layout against release 1.2's
-.PHONY: eco-changes
-
-eco-changes: $(ECO_FLOW_DIR)/final.odb
-	$(PYTHON) scripts/eco_changes.py --start $(FLOW_DIR)/final.def --eco $(ECO_FLOW_DIR)/final.def \
-	    --changed $(ECO_FLOW_DIR)/reports/eco_changed_nets_eco_6_repair.txt | tee $(ECO_FLOW_DIR)/reports/eco_changes.txt
-
-# =============================================================================
-# Own checks of the ECO layout
-# =============================================================================
-
-# Release 1.2's own checks on the ECO's netlist, chains, DEF and extraction,
-# each in a folder of its own, and equivalence of the ECO netlist with the
-# patched RTL in two proofs, as for release 1.2
-ECO_CHECKS     := eco-scan-shift eco-scan-reset eco-xcheck eco-clock-skew eco-ir-report eco-check-floorplan \
-                  eco-netlist-bench eco-equiv eco-mutants
-ECO_SCAN_VARS   = SCAN_NETLIST=$(ECO_FLOW_DIR)/final.v SCAN_CHAINS=$(ECO_FLOW_DIR)/reports/scan_chains.txt \
-                  SCAN_DIR=$(ECO_DIR)/scan
-ECO_CHECK_VARS  = CHECK_DEF=$(ECO_FLOW_DIR)/final.def CHECK_SPEF=$(ECO_FLOW_DIR)/final_%.spef CHECK_DIR=$(ECO_DIR)/checks
-ECO_EQUIV_DIR   = $(realpath $(BUILD))/eco/class3/equiv
-
-.PHONY: $(ECO_CHECKS) eco-model-test eco-function
-
-eco-scan-shift eco-scan-reset: $(ECO_FLOW_DIR)/final.odb
-	$(MAKE) --no-print-directory $(ECO_SCAN_VARS) $(patsubst eco-%,%,$@)
-
-eco-xcheck: $(ECO_FLOW_DIR)/final.odb
-	$(MAKE) --no-print-directory XCHECK_FILES=$(ECO_FLOW_DIR)/final.v XCHECK_ARGS=+scan_data \
-	    XCHECK_DIR=$(ECO_DIR)/xcheck xcheck
-
-eco-clock-skew eco-ir-report: $(ECO_FLOW_DIR)/final.odb
-	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(patsubst eco-%,%,$@)
-
-# on the placed ECO layout before fill, as release 1.2's check reads its
-# placed layout
-eco-check-floorplan: $(ECO_FLOW_DIR)/final.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(ECO_FLOW_DIR)/eco_4_repair.def \
-	    --settings flow/settings.tcl --lef-list $(KIT_DIR)/lef.list
-
-eco-netlist-bench: $(ECO_FLOW_DIR)/final.odb
-	$(ECO_SRC)/tests/netlist/run_netlist_bench.sh --rtl
-	$(ECO_SRC)/tests/netlist/run_netlist_bench.sh $(ECO_FLOW_DIR)/final.v
-
-eco-equiv: $(ECO_FLOW_DIR)/final.odb
-	$(call equiv_synth,$(ECO_FILES),$(ECO_NETLIST),$(ECO_SYNTH_DIR)/stages,$(ECO_EQUIV_DIR)/synth)
-	$(call equiv_final,$(ECO_NETLIST),$(ECO_FLOW_DIR)/final.v,$(ECO_EQUIV_DIR)/final)
-
-# Mutants of the patch's own lines on the patched bench
-.PHONY: eco-mutants
-
-eco-mutants: $(ECO_SRC)/applied
-	$(PYTHON) eco/class3/mutants.py
-
-# The patched copy's model tests, its committed cases among them
-eco-model-test: $(ECO_SRC)/applied
-	cd $(ECO_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
-
-# The ECO's design and bench checks on the patched copy
-eco-function: $(ECO_SRC)/applied
-	$(SIGNOFF) run signoff/mci_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco1-function
-
-# =============================================================================
 # Verification and sign-off
 # =============================================================================
 
@@ -542,6 +334,27 @@ bench:
 sram-ports:
 	tests/sram_ports/run.sh
 
+# The SRAM port rule across the entry into scan shift in mid-frame, and a
+# clock held in shift that it must report, on the RTL
+.PHONY: sram-ports-shift
+
+sram-ports-shift:
+	tests/sram_ports/run_shift_entry.sh
+
+# Block rate at every picture width, with and without a 4 KB split, at a
+# memory latency of 75 cycles
+.PHONY: rate-sweep
+
+rate-sweep:
+	tests/rate/run_rate_sweep.sh
+
+# CLASS3_FALLBACK runs: the testbench with its class 3 runs added by patch,
+# on the RTL
+.PHONY: class3-bench
+
+class3-bench:
+	tests/class3/run_class3_bench.sh
+
 # Latency and block rate over every phase and the vector corners, on the
 # final netlist and on the RTL
 .PHONY: netlist-bench
@@ -561,13 +374,13 @@ signoff-early: $(FLOW_DIR)/6_detail_place.odb
 	$(SIGNOFF) run signoff/mci.toml --early $(FLOW_DIR)/6_detail_place.def --out $(SIGNOFF_OUT)/early
 	$(PYTHON) scripts/check_early.py $(SIGNOFF_OUT)/early/report.json --modes $(EARLY_MODES)
 
-# Continuous integration: function checks, the SRAM port check, the flow at
-# full size through routing and GDS, the early sign-off on the placed design,
-# the gate on the final layout, the own checks, the bench on the final
-# netlist, the final netlist against the RTL, and on the ECO's patched copy
-# its model tests and its design and bench checks
-ci: model-test signoff-function sram-ports gds check-floorplan signoff-early gate scan-shift scan-reset clock-sinks \
-    ir-report netlist-bench test-checks equiv-final eco-model-test eco-function
+# Continuous integration: function checks, the SRAM port checks, the rate
+# sweep and the class 3 runs, the flow at full size through routing and GDS,
+# the early sign-off on the placed design, the gate on the final layout, the
+# own checks, the bench on the final netlist and the final netlist against
+# the RTL
+ci: model-test signoff-function sram-ports sram-ports-shift rate-sweep class3-bench gds check-floorplan \
+    signoff-early gate scan-shift scan-reset clock-sinks ir-report netlist-bench test-checks equiv-final
 
 # =============================================================================
 # Whole sign-off
@@ -580,17 +393,17 @@ ci: model-test signoff-function sram-ports gds check-floorplan signoff-early gat
 clock-skew: clock-sinks
 	$(PYTHON) scripts/check_clocks.py $(CHECK_DIR)/clock_sinks.csv
 
-# The own checks of both layouts run before the hour-long sign-off runs, so
-# that their failures show early. Every part runs even when an earlier one
-# fails, and the summary at the end names the parts that passed. SIGNOFF_ARGS
-# goes to each sign-off run, for example --record or --release.
-SIGNOFF_PARTS  := scan-shift scan-reset xcheck clock-skew ir-report check-floorplan netlist-bench $(ECO_CHECKS)
+# The own checks run before the hour-long sign-off run, so that their
+# failures show early. Every part runs even when an earlier one fails, and
+# the summary at the end names the parts that passed. SIGNOFF_ARGS goes to
+# the sign-off run, for example --record or --release.
+SIGNOFF_PARTS  := sram-ports-shift rate-sweep class3-bench scan-shift scan-reset xcheck clock-skew ir-report \
+                  check-floorplan netlist-bench
 SIGNOFF_ARGS   ?=
-SIGNOFF_RUNS    = --run signoff/mci.toml $(SIGNOFF_OUT)/whole --run signoff/mci_eco1.toml $(SIGNOFF_OUT)/eco1
+SIGNOFF_RUNS    = --run signoff/mci.toml $(SIGNOFF_OUT)/whole
 
-# Release 1.2 and the ECO, each signed off on its own layout
-signoff: gds eco
+signoff: gds
 	SIGNOFF=$(SIGNOFF) scripts/run_signoff.sh $(SIGNOFF_RUNS) $(SIGNOFF_PARTS) -- $(SIGNOFF_ARGS)
 
-signoff-own: gds eco
+signoff-own: gds
 	scripts/run_signoff.sh $(SIGNOFF_PARTS)

@@ -36,7 +36,11 @@ Bench runs are named by their plusargs.
    R14   low    scan outputs unconstrained in func, resets unconstrained in shift scan outputs false in func, every port budgeted in shift         signoff --early in both modes
    R15   low    a registered ready would duplicate a transfer                     a ready input may enable its edge register in the same cycle     test=stalls, test=workload (ready held high)
    C1    high   half-line bursts at pitch 3840 cross 4 KB (bytes 4064 to 4127)    a two-beat burst that would cross 4 KB is split in two           test=shapes (full_width: pitch 3840, 4 KB base)
-   C2    high   24 bursts in flight sustain only 52 cycles of memory latency      48 bursts in flight, rate stated up to 75 cycles                 test=workload at memory latency 75
+   C2    high   24 bursts in flight sustain only 52 cycles of memory latency      48 bursts in flight, rate stated up to 75 cycles. Row starts     test=workload and test=shapes (one_tile, workload 64 bytes
+                                                                                  gain lead as blocks 0 to 3 wait for two groups only, groups      below a page) at memory latency 75, make rate-sweep (run B2)
+                                                                                  are released by their last reading line and the frame's first
+                                                                                  block waits for six groups. Tall pictures of 1 to 4 tiles
+                                                                                  exceed the places and are listed misses (section 4.5)
    C3    med    vectors offered before START were dropped until the next sof      vec_ready low until START reaches the core, then sof search      test=registers (estimator ahead of START)
    C4    med    presetn alone mid-frame could report DONE for the wrong frame     frame continues, BUSY from the core's running level, pready low  test=apb_reset
    ===== ====== ================================================================= ================================================================ =========================================================

@@ -344,11 +344,13 @@ description, section 2, and the specification, sections 4.2 and 4.5.
                                        handshake of the burst, where 1 is the next ``clk`` edge
    =================================== =============================================================
 
-The 128 beats per 144 cycles are 3.0 GB/s at 106 MHz. With 48 bursts in
-flight the fetch would keep the rate up to 106 cycles of memory latency.
-The block rate is stated and measured up to 75 cycles, with 18.00 cycles a
-block at memory latencies of 0 to 75 cycles on the RTL and on the final
-netlist (run R7, ``make netlist-bench``).
+The 128 beats per 144 cycles are 3.0 GB/s at 106 MHz. With 48 two-beat
+bursts in flight the fetch would keep the rate up to 105 cycles of memory
+latency. The block rate is stated and measured up to 75 cycles, where every
+block starts 18 cycles after the one before it. Pictures of one tile, and of
+two to four tiles whose lines all cross a 4 KB boundary, need more one-beat
+bursts than 48 places carry at that latency, so taller ones of them slip
+(specification, section 4.5).
 
 7.2 Vector link
 ---------------

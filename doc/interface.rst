@@ -84,8 +84,10 @@ falls within a frame when the conditioner's output is full.
 
 A beat is taken in a cycle with ``m_axis_tvalid`` and ``m_axis_tready`` high.
 Beats of a frame are in the order of section 1.2 of the specification. With
-``m_axis_tready`` held high, the stream gives a block every 18 cycles and the
-latency of section 4.4. With ``m_axis_tready`` low the beat and its
+``m_axis_tready`` held high, records offered at the link's full rate and a
+memory latency of at most 75 cycles, the stream gives a block every 18
+cycles and the latency of section 4.4. The specification, section 4.5, gives
+the tall pictures of one to four tiles that fall behind at that latency. With ``m_axis_tready`` low the beat and its
 sidebands hold, and the block's pipeline stops behind it.
 
 5. APB registers

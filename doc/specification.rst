@@ -288,17 +288,20 @@ A two-beat burst that would cross a 4 KB boundary is split into two one-beat
 bursts. The order of bursts within the claimed groups is free. At most 48
 bursts are outstanding. Bursts use one ID, so data returns in order.
 
-A group is released in the cycle in which the last read of the last block
-that can touch it is requested, two cycles before the banks latch that read.
-A fill of the freed group needs at least an address beat, a data beat and
-three register stages before its first write reaches a bank, so the read
-always comes first. The first group of a tile is released by the tile's
-fourth block (block 3), its second group by the tile's last block, and the
-third group of a row's last tile by that tile's last block too. The third
-group of any other tile is the next tile's first. Six ring groups give one
-tile in use, the next tile filled and the one after that started, which
-hides a memory latency of 75 cycles at 18 cycles a block with 48 bursts in
-flight.
+A group is released in the cycle in which the last read that can touch it
+is requested, two cycles before the banks latch that read. A fill of the
+freed group needs at least an address beat, a data beat and three register
+stages before its first write reaches a bank, so the read always comes
+first. The first group of a tile is released by the shifted line S8 of the
+tile's fourth block (block 3) and its second group by S8 of the tile's last
+block. The third group of a row's last tile also holds that block's last
+co-located line, so C7 releases it. The third group of any other tile is the
+next tile's first. Six ring groups hold the tile in use and the new groups
+of the next two tiles.
+
+A burst holds one of the 48 places from its allocation to its last beat. The
+place is free for a new allocation in the cycle after that beat, when the
+memory has already counted the burst out.
 
 A beat of eight words is written into the banks four words a cycle. An error
 response (``m_axi_rresp`` not 0) is counted in AXI_ERRORS and the beat is
@@ -310,9 +313,13 @@ written as received.
 A block takes 18 cycles. In them all six banks of both windows are read once
 a cycle in the order S0, S1, C0, S2, C1, S3, C2, S4, C3, S5, C4, S6, C5, S7,
 C6, S8, C7 (S a shifted line, C a co-located line), then one idle cycle. A
-block's reads start only when its vector is present and all groups of its
-tile are filled. Otherwise the schedule idles, which makes a bubble, not a
-stall.
+block's reads start only when its vector is present and the groups that its
+footprints can reach are filled. A footprint reaches from 16 pixels left of
+the block to 23 pixels right of it (section 3.2), so blocks 0 to 3 of a tile
+wait for its first two groups and blocks 4 to 7 for all three. The frame's
+first block waits for six groups, or for all the frame's groups where it has
+fewer, which gives narrow pictures a lead on the fetch. A block whose groups
+are not filled idles the schedule, which makes a bubble, not a stall.
 
 Read data leaves a macro after the falling edge and is written straight into
 the staging line of its bank and line, with no steering logic on that path.
@@ -355,12 +362,47 @@ it. The table below gives the stages.
 
 At 18 cycles a block the pixel rate is 64 x 106 / 18 = 376.9 Mpix/s, against
 297 Mpix/s for 1080p at 120 Hz with blanking. A tile needs 128 beats (160 for
-a row's first tile) in 144 cycles of the bus. With 48 two-beat bursts in
-flight the fetch keeps that rate up to a memory latency of
-``48 * 2 / (128 / 144) - 2 = 106`` cycles from the address handshake to the
-first data handshake of the burst; the block rate is stated for memory
-latencies up to 75 cycles. A latency of 1 puts the first data handshake at
-the ``clk`` edge right after the address handshake.
+a row's first tile) in 144 cycles of the bus. The memory latency ``L`` is
+counted in cycles from the address handshake to the first data handshake of
+the burst. A latency of 1 puts the first data handshake at the ``clk`` edge
+right after the address handshake. A burst holds its place for ``L + 2``
+cycles with one beat and ``L + 3`` with two, so 48 two-beat bursts keep the
+tile's rate up to ``L = 48 * 2 * 144 / 128 - 3 = 105``. The block rate is
+stated for memory latencies up to 75 cycles.
+
+Row starts need the most lead. The third group of a row's first tile is
+claimed when the previous row's second-to-last tile releases its second
+group, and its first reader is block 4 of the row, a tile and four blocks
+(216 cycles) later, against ``L + 70`` cycles for its fill. The frame's first
+block waits for the ring to fill, so a picture one or two tiles wide starts
+with its first two tile rows fetched.
+
+One-beat bursts take a place each, so they bind in narrow pictures. With
+``n1`` one-beat and ``n2`` two-beat bursts on each line of each frame, a
+16-line tile row of ``T`` tiles needs
+
+``32 * (n1 * (L + 2) + n2 * (L + 3)) / 48``
+
+cycles of fetch against ``144 * T`` cycles of blocks. A row has ``n1 = 2``
+and ``n2 = 2T - 1``, and a 4 KB split on every line turns one two-beat burst
+into two one-beat bursts. At ``L = 75`` the table below gives the share of
+the places that such a row needs. Pictures that need more than about 90%
+keep the block rate over their first few tile rows and then fall behind, so
+taller pictures of one tile, or of two to four tiles split on every line,
+miss the block rate at this latency (run B2 gives the cases).
+
+.. table:: Places needed by a 16-line tile row at L = 75
+
+   ====== ============= ===================
+   Tiles  Aligned       Split on every line
+   ====== ============= ===================
+   1      107%          143%
+   2      90%           107%
+   3      84%           96%
+   4      81%           90%
+   5      79%           86%
+   30     69%           70%
+   ====== ============= ===================
 
 5. Clocks, resets and modes
 ===========================
@@ -531,8 +573,8 @@ The stager's lane outputs are:
 
 The fetcher and stager share two counts: ``group_filled`` pulses once for
 each group, in sequence order, after all its words of both frames have been
-written into the banks, and ``group_release`` (0 to 2) gives the groups
-released in a cycle.
+written into the banks, and ``group_release`` pulses once for each group
+released, in sequence order.
 
 6.2 Pipelining for 106 MHz
 --------------------------
@@ -652,91 +694,31 @@ The table below lists each RTL change after the freeze with its reason.
                                                          edge whatever the select
    1.3     CONFIDENCE bit 12, CLASS3_FALLBACK (sections  The estimator's next revision marks a
            2.5 and 7.6), as a patch in ``eco/class3/``   failed vector search with class 3
+   1.4     The fetch of section 4.2 and the block wait   The testbench's block-rate check: the
+           of section 4.3: groups released by the last   first block of a tile row started 19
+           read that can touch them, a burst's place     cycles after the block before it at a
+           free in the cycle after its last beat,        memory latency of 75 cycles, 43 with
+           blocks 0 to 3 waiting for two groups, the     the second group split at 4 KB, and 48
+           frame's first block for six                   in a picture one tile wide
+   1.4     CLASS3_FALLBACK taken into the RTL            The layout is built again for the fetch,
+                                                         so the patch of release 1.3 joins it
    ======= ============================================ ==========================================
 
-7.6 Release 1.3: class 3 fallback ECO
--------------------------------------
+7.6 Releases 1.3 and 1.4
+------------------------
 
-Release 1.3 adds CLASS3_FALLBACK (section 2.5) to release 1.2's routed
-layout as a functional ECO, since release 1.2's layout is the one at chip
-integration. Release 1.2's RTL, constraints, testbench, model, cases and
-flow are unchanged, so ``make gds`` still builds its layout. The change is
-the patch ``eco/class3/class3.patch``, which make applies to a copy of the
-sources under ``build/``. The copy is synthesized by the same script, and
-the ECO's layout script in ``eco/class3/`` edits release 1.2's routed
-database in these steps, each saving a database:
+Release 1.3 added CLASS3_FALLBACK (section 2.5) to release 1.2's routed
+layout as a functional ECO. The ECO's patch and layout scripts stay in
+``eco/class3/`` with their sign-off configuration ``signoff/mci_eco1.toml``,
+outside the build, and run at commit ``d656172``. Its runs C1 to C4 give its
+steps and figures. Release 1.3 was not signed off, as 5 pins of its own nets
+stayed over the slew limit at ss.
 
-1. Netlist. The registers whose next state the patch changes are listed in
-   ``eco/class3/registers.txt``. Their fan-in cones, back to registers,
-   macros and ports, are copied from the new netlist, where register names
-   match. Synthesis's fanout buffers are left out of the copies. The two new
-   flops are scan flops, each on its sibling's clock net and scan enable
-   (``conf_low`` for ``class3_fallback``, ``cfg_conf_low`` for
-   ``cfg_class3_fallback``), and each ends a chain of its own clock. The
-   gates that the old cones leave without loads are removed.
-2. Placement. A cone's cells are placed at the registers that they feed.
-   A cone input then reads the net of its signal's buffer tree in release
-   1.2 (buffers and pairs of inverters) that has a pin nearest to the cell,
-   where the tap's later arrival leaves 1.0 ns of the input's setup slack:
-   the net behind an APB port would otherwise be drawn from the die's edge
-   through the channel to the register file and routed again round held
-   wires. Every start cell keeps its place, orientation and size. A new
-   cell takes a free site only where each signal pin has a met1 track point
-   that no held wire comes near, and never inside the floorplan's
-   blockages over the channels between the SRAMs.
-3. Route. Only the changed nets are routed. In a session of its own, every
-   other net's wires become fixed special wires, and the new routes are then
-   spliced into the design. Thin obstructions beside the clock trees' met3
-   and met4 wires keep new wires at the spacing of the trunks' non-default
-   rule, so that their coupling does not slow the trees.
-4. Repair. Start cells are dont_touch and locked, and so are the nets that
-   kept their pins. Setup and slew are repaired on the kit's maximum
-   extraction rules with 0.30 ns of setup in hand and limits 10% tight, and
-   hold on the platform's rules with 0.08 ns, as release 1.2's routed
-   repair. The repair's cells may stand in the bodies of the channels
-   between the SRAMs, where the nets that they buffer cross, but not in
-   their mouths.
-5. Route. Every net whose pins differ from the start's is routed again
-   beside held wires, since the repair's buffers need room. Steps 4 and 5
-   run twice, the second time on the first round's wires, because routes
-   beside held wires come out longer than the repair's estimate.
-6. Finish. The start's fillers go back where no new cell covers them, the
-   gaps get new fillers, and the views are written.
-
-The ECO's own targets were derived from the patch's cones and release 1.2's
-figures before the first ECO layout, and are goals in
-``signoff/mci_eco1.toml``. The copied cones hold 141 cells and the two flops.
-The sweep removes the 65 gates that only the changed registers' old cones
-held. The changed nets are the new nets and every net that gains or loses a
-pin, 278 of them. At the start places of the new cells their wire is about
-60 mm, and release 1.2 has one repair buffer for every 0.41 mm of wire
-(11,300 buffers on 4.59 m), which gives about 150 buffers. Each buffer or
-diode adds one net. The frozen check counts a removed net as rerouted, so the
-70 nets that the removed gates drove count too. The first derivation left
-them out and set 475, which the first sign-off check of the ECO layout
-showed to be short of its own count (495). Run C4, with the cone inputs on
-nearer taps (step 2), has 272 changed nets before its repairs, 222 cells
-added and 421 nets rerouted, four of them neighbours that its first route
-released near its last violation.
-
-.. table:: ECO ceilings
-
-   ============================ ======== ====================================================
-   Figure                       Ceiling  Derivation
-   ============================ ======== ====================================================
-   Start cells moved            0        start cells are locked
-   Start cells resized          0        start cells are dont_touch
-   Cells added                  340      143 cone cells and flops, 150 buffers, 15% margin
-   Cells removed                65       the gates of the old cones alone
-   Nets rerouted                545      278 changed nets, the 70 nets of the removed
-                                         gates and a net for each added cell beyond the
-                                         cones, no neighbour
-   ============================ ======== ====================================================
-
-Every other figure of release 1.2 stands for release 1.3, with the same
-limits, OCV, uncertainty and margins. With CLASS3_FALLBACK at 0 every output
-equals release 1.2's, so the latency of 29 cycles and the block rate of 18
-cycles do not change.
+Release 1.4 changes the fetch (sections 4.2 and 4.3), so its layout is built
+whole from the RTL, which now holds CLASS3_FALLBACK too, in the frozen
+outline with release 1.0's pins. Every limit, margin and target of release
+1.2 stands for it. With CLASS3_FALLBACK at 0 every output equals release
+1.2's, and the latency stays at exactly 29 cycles.
 
 8. Verification
 ===============
@@ -746,10 +728,17 @@ writes the test cases in ``tests/cases/``. The self-checking testbench drives
 the ports, models the AXI memory (set latency, error responses, a failure on
 any read outside a frame buffer or across a 4 KB boundary), the motion
 estimator and the display sink, and compares every output beat with the
-model's expected stream. It prints ``FIGURE block_cycles N`` (mean cycles per
-block between the first beats of the first and last blocks of the sustained
-run, with no stalls at the ports) and ``FIGURE latency_cycles N`` (runs
-without contention), and checks LATENCY reads 29 for both bounds.
+model's expected stream. Every frame run without stalls at the ports and at
+a memory latency of at most 75 cycles fails on two block starts more than 18
+cycles apart. The testbench prints ``FIGURE block_cycles N`` (the largest
+interval between the first beats of two blocks in a row over the sustained
+run) and ``FIGURE latency_cycles N`` (runs without contention), and checks
+LATENCY reads 29 for both bounds. ``make rate-sweep`` runs the sustained
+run at a memory latency of 75 cycles on pictures of every width from 1 to 30
+tiles, with and without a 4 KB split on every line, and on tall narrow
+pictures, whose misses stand in ``tests/rate/misses.txt`` (section 4.5).
+``make class3-bench`` runs the testbench with the class 3 runs of release
+1.3 added by ``tests/class3/mci_tb.patch``.
 
 A port-control model of the macro (``tests/sram_ports/mci_sram_port_check.sv``)
 is listed with the SRAM's bench model in ``signoff/mci.toml``, so it is bound

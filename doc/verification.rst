@@ -45,7 +45,8 @@ Verilator they take 8 s together after a build of about 50 s
    test=still                   still pictures at every phase 0 to 8; output equals input
    test=vectors                 vector corners, all classes, random thresholds, every phase
    test=pans                    whole-pixel pans right and down, eighth-pixel pans
-   test=shapes                  64 x 8, 64 x 32, 256 x 8, and 1920 x 16 at pitch 3840
+   test=shapes                  64 x 8, 64 x 32, 256 x 8, and 1920 x 16 at pitch 3840, then
+                                64 x 32 and the workload 64 bytes below a page at latency 75
    test=stalls                  tready dropped at each of 18 schedule slots, random stalls
    test=stalls +seed=2          the same with other random stalls
    test=axi_errors              error responses on chosen beats, AXI_ERRORS, output unchanged
@@ -69,11 +70,35 @@ on both of those gates.
 3. Figures
 ==========
 
-The bench prints ``FIGURE block_cycles`` (workload run) and
-``FIGURE latency_cycles`` (runs without contention) for the sign-off goals,
-and one line a frame with the memory latency, block rate and LATENCY bounds.
-On the RTL every frame without contention reads LATENCY 29 to 29, and the
-workload reads 18.00 cycles a block at each memory latency.
+The bench fails any frame run without stalls at a memory latency of at most
+75 cycles in which two block starts lie more than 18 cycles apart. It prints
+``FIGURE block_cycles`` (the largest interval between block starts over the
+workload run) and ``FIGURE latency_cycles`` (runs without contention) for
+the sign-off goals, and one line a frame with the memory latency, the mean
+block rate and the LATENCY bounds. On the RTL every frame without contention
+reads LATENCY 29 to 29, and no two block starts lie more than 18 cycles
+apart in any frame of the twelve runs.
+
+The checks below run on the RTL beside the sign-off command's bench.
+
+.. table:: Own runs on the RTL
+
+   ============================== ================================================================
+   Check                          Content
+   ============================== ================================================================
+   ``make rate-sweep``            the workload run at a memory latency of 75 cycles on 132
+                                  pictures: 1 to 30 tiles and 3 tile rows, aligned or split
+                                  at 4 KB in the row's first tile, and 1 to 8 tiles and 16 tile
+                                  rows, aligned or split in each group in turn, with the
+                                  misses listed in ``tests/rate/misses.txt`` (run B2)
+   ``make class3-bench``          the vectors, core reset, APB reset and register runs with
+                                  the class 3 cases and CLASS3_FALLBACK writes that
+                                  ``tests/class3/mci_tb.patch`` adds to a copy of the bench
+   ``make sram-ports-shift``      a frame entered into scan shift at the functional clock,
+                                  shifted at 40 ns and reset, with the SRAM port check on
+                                  every macro, and a clock held low in shift that the check
+                                  must report (run K3)
+   ============================== ================================================================
 
 4. Netlist and layout checks
 ============================
@@ -89,7 +114,9 @@ itself (gatesim). Each own check is shown to fail on a broken input by
    Check                          Content
    ============================== ================================================================
    ``make netlist-bench``         the vectors, still and workload runs on ``build/flow/final.v``
-                                  and on the RTL, with latency and block rate of every frame
+                                  and on the RTL, with the latency and the longest interval
+                                  between block starts of every frame, from a monitor bound
+                                  to the top
    ``make scan-shift``            a pseudo-random pattern through each of the 16 chains of
                                   ``final.v`` in shift mode, compared at ``scan_out`` after
                                   exactly the chain's length
@@ -137,8 +164,19 @@ The following weaknesses are known and not closed by a test.
   its small ``fail`` functions and keeps every process under that length.
 * Metastability is not modelled. Crossings are tested with the APB clock at
   25 ns and 5 ns and a phase offset, not with random resolution.
-* The block rate is stated up to a memory latency of 75 cycles, where a row's
-  first tile has a margin of a few cycles. Longer latencies are not run.
+* The block rate is stated up to a memory latency of 75 cycles. A picture
+  one tile wide and four tile rows high holds it at 75 and slips at 77.
+  Tall pictures of one tile, and of two to four tiles with every line split
+  at 4 KB, slip at 75 and are listed misses of the rate sweep (run B2).
+  Longer latencies are run only by hand.
+* The rate sweep runs on the RTL. The final netlist's block rate comes from
+  the netlist bench's three runs.
+* ``make class3-bench`` runs on the RTL only. The class 3 function reaches
+  the final netlist through the equivalence proofs, since the sign-off
+  command runs the released bench, which has no class 3 runs.
+* The SRAM port check allows at least 60 ns without an edge while
+  ``scan_mode`` is high, whatever the shift clock, and reports a functional
+  clock that slows without ``scan_mode`` at its first slow edge (run K3).
 * A core reset shorter than the stated 100 ns is not tested.
 * The netlist bench runs three of the twelve runs (vectors, still and
   workload). Stalls, resets, error responses and the register runs reach the

@@ -93,6 +93,35 @@ given in the table below.
                 the frozen placement check fails                                  targets of no start cell moved or resized                        ECO layout, both 0
    ===== ====== ================================================================= ================================================================ =========================================================
 
+The fetch change of release 1.4 changes the architecture, so it was reviewed
+in the same way, against the requirements and the changed sections of the
+plan, after its RTL had been written. The releases, the burst-place rule and
+the frame's first wait were worked through at the clamps of section 2.3 and
+held. The findings are given in the table below.
+
+.. table:: Review findings of release 1.4
+
+   ===== ====== ================================================================= ================================================================ =========================================================
+   No.   Sev.   Failing case                                                      Fix                                                              Test or run
+   ===== ====== ================================================================= ================================================================ =========================================================
+   D1    high   the order of bursts was left free, and a window takes half a beat each line's previous-frame burst goes before its next-frame      every bench run, which fails two block starts over 18
+                a cycle, so a fetch of one frame's bursts first halves the rate   burst, as the fetcher does (section 4.2)                         cycles apart up to latency 75; make rate-sweep (run B2)
+   D2    med    blocks 4 to 7 waiting on the first group's ring slot would wait   the wait counts filled groups in sequence order, and blocks 4 to test=workload at memory latency 75
+                for its refill, about 143 cycles a tile                           7 wait for the tile's third group (section 4.3)
+   D3    med    a read held by output credit between its request and its latch    the two cycles from request to latch run on the free clock, so   test=stalls drops tready at each slot at latency 16, not
+                could meet the fill of its released group at latency 1            no read is held there (section 4.3)                              at 1; no directed test at latency 1 exists
+   D4    med    "more than about 90%" cannot be judged: 2 tiles aligned and 4     section 4.5 names the pictures that miss at latency 75 and the   make rate-sweep with its listed misses (run B2)
+                tiles split need the same 90% and only one misses                 pipeline delays behind the count
+   D5    low    a one-tile picture has 147 cycles of lead for a row's second      stated in section 4.5                                            test=shapes (one_tile) at latency 75; run B2 (slips at
+                group, not 216                                                                                                                     77)
+   D6    low    two sentences were wrong: the ring's contents and the rows that   reworded (sections 4.2 and 4.5)                                  none
+                the frame's first block waits for in a two-tile picture
+   D7    low    the 30-tile shares of the table were 69% and 70%, not 73% and 75% corrected                                                        none
+   D8    low    the 105-cycle bound counted middle tiles only                     a full 30-tile row, 103 cycles and 101 split, marked not run     none
+   D9    low    160 beats in 144 cycles is more than one data channel carries     restated as 128 beats a tile over a tile row                     none
+   D10   low    "23 pixels right of it" could be read from the block's right edge columns bx - 16 to bx + 23 (section 4.3)                         none
+   ===== ====== ================================================================= ================================================================ =========================================================
+
 2. Checked and kept
 ===================
 

@@ -339,14 +339,14 @@ description, section 2, and the specification, sections 4.2 and 4.5.
    ``m_axi_rready``                    may fall at any time
    Errors                              RRESP not 0 counted in AXI_ERRORS, data used as received
    ``m_axi_rlast``                     not used, since beats are counted
-   Read rate needed                    128 beats of 32 bytes per 144 cycles (160 at a row's first tile)
+   Read rate needed                    128 beats of 32 bytes per tile of 144 cycles, over a tile row
    Full block rate held up to          75 cycles from the address handshake to the first data
                                        handshake of the burst, where 1 is the next ``clk`` edge
    =================================== =============================================================
 
-The 128 beats per 144 cycles are 3.0 GB/s at 106 MHz. With 48 two-beat
-bursts in flight the fetch would keep the rate up to 105 cycles of memory
-latency. The block rate is stated and measured up to 75 cycles, where every
+The 128 beats per 144 cycles are 3.0 GB/s at 106 MHz. By the count of the
+specification, section 4.5, 48 bursts in flight keep a 30-tile row's rate
+up to 103 cycles of memory latency, which is not run. The block rate is stated and measured up to 75 cycles, where every
 block starts 18 cycles after the one before it. Pictures of one tile, and of
 two to four tiles whose lines all cross a 4 KB boundary, need more one-beat
 bursts than 48 places carry at that latency, so taller ones of them slip

@@ -285,8 +285,10 @@ each line of the group's tile row that lies inside the picture (``y0 - 4`` to
 the group's words that lie inside the picture: two beats, or one beat for the
 first group of a row's first tile and the last group of a row's last tile.
 A two-beat burst that would cross a 4 KB boundary is split into two one-beat
-bursts. The order of bursts within the claimed groups is free. At most 48
-bursts are outstanding. Bursts use one ID, so data returns in order.
+bursts. The bursts of a group go line by line, each line's previous-frame
+burst before its next-frame burst, because a window takes at most half a
+beat a cycle and the two windows must fill side by side. At most 48 bursts
+are outstanding. Bursts use one ID, so data returns in order.
 
 A group is released in the cycle in which the last read that can touch it
 is requested, two cycles before the banks latch that read. A fill of the
@@ -296,12 +298,13 @@ first. The first group of a tile is released by the shifted line S8 of the
 tile's fourth block (block 3) and its second group by S8 of the tile's last
 block. The third group of a row's last tile also holds that block's last
 co-located line, so C7 releases it. The third group of any other tile is the
-next tile's first. Six ring groups hold the tile in use and the new groups
-of the next two tiles.
+next tile's first. A release is claimed in its own cycle, and the claimed
+group's first burst is allocated in that cycle too.
 
-A burst holds one of the 48 places from its allocation to its last beat. The
-place is free for a new allocation in the cycle after that beat, when the
-memory has already counted the burst out.
+A burst holds one of the 48 places from its allocation to its last beat. Its
+address handshake comes at the earliest one cycle after the allocation. The
+place is free for a new allocation in the cycle after the last beat, when
+the memory has already counted the burst out.
 
 A beat of eight words is written into the banks four words a cycle. An error
 response (``m_axi_rresp`` not 0) is counted in AXI_ERRORS and the beat is
@@ -314,16 +317,20 @@ A block takes 18 cycles. In them all six banks of both windows are read once
 a cycle in the order S0, S1, C0, S2, C1, S3, C2, S4, C3, S5, C4, S6, C5, S7,
 C6, S8, C7 (S a shifted line, C a co-located line), then one idle cycle. A
 block's reads start only when its vector is present and the groups that its
-footprints can reach are filled. A footprint reaches from 16 pixels left of
-the block to 23 pixels right of it (section 3.2), so blocks 0 to 3 of a tile
-wait for its first two groups and blocks 4 to 7 for all three. The frame's
-first block waits for six groups, or for all the frame's groups where it has
-fewer, which gives narrow pictures a lead on the fetch. A block whose groups
-are not filled idles the schedule, which makes a bubble, not a stall.
+footprints can reach are filled, counted in sequence order. The footprints
+of a block whose first pixel column is ``bx`` lie within columns ``bx - 16``
+to ``bx + 23`` (section 3.2), so blocks 0 to 3 of a tile wait for its second
+group and blocks 4 to 7 for its third. The frame's first block waits for six
+groups, or for all the frame's groups where it has fewer. A block whose
+groups are not filled idles the schedule, which makes a bubble, not a
+stall.
 
 Read data leaves a macro after the falling edge and is written straight into
 the staging line of its bank and line, with no steering logic on that path.
-A read that has been issued always lands in staging. Staging holds one block.
+A read that has been requested always lands in staging. The two cycles
+from its request to the bank latch and the landing run on the free clock,
+so output credit never holds a read between its request and its latch.
+Staging holds one block.
 Output row ``r`` uses shifted lines ``r`` and ``r + 1`` and co-located
 line ``r``, all present in staging by the cycle in which its first beat is
 row-selected.
@@ -361,21 +368,25 @@ it. The table below gives the stages.
 --------------
 
 At 18 cycles a block the pixel rate is 64 x 106 / 18 = 376.9 Mpix/s, against
-297 Mpix/s for 1080p at 120 Hz with blanking. A tile needs 128 beats (160 for
-a row's first tile) in 144 cycles of the bus. The memory latency ``L`` is
+297 Mpix/s for 1080p at 120 Hz with blanking. A row of ``T`` tiles needs
+``128 * T`` beats in ``144 * T`` cycles of the bus. The memory latency ``L`` is
 counted in cycles from the address handshake to the first data handshake of
 the burst. A latency of 1 puts the first data handshake at the ``clk`` edge
 right after the address handshake. A burst holds its place for ``L + 2``
-cycles with one beat and ``L + 3`` with two, so 48 two-beat bursts keep the
-tile's rate up to ``L = 48 * 2 * 144 / 128 - 3 = 105``. The block rate is
-stated for memory latencies up to 75 cycles.
+cycles with one beat and ``L + 3`` with two. By the count below a row of 30
+tiles keeps its rate up to ``L = 103``, or 101 with every line split at 4 KB.
+These latencies are not run. The block rate is stated for memory latencies
+up to 75 cycles.
 
 Row starts need the most lead. The third group of a row's first tile is
 claimed when the previous row's second-to-last tile releases its second
 group, and its first reader is block 4 of the row, a tile and four blocks
-(216 cycles) later, against ``L + 70`` cycles for its fill. The frame's first
-block waits for the ring to fill, so a picture one or two tiles wide starts
-with its first two tile rows fetched.
+(216 cycles) later, against ``L + 70`` cycles for its fill. In a picture one
+tile wide a row's second group is claimed at S8 of block 7 two rows before,
+147 cycles ahead of its first reader, so such a picture four tile rows high
+holds the rate up to ``L = 76`` and slips from 77 (run B2). The frame's first block waits for six
+groups, two tile rows of a picture one tile wide and the first tile row and
+one group of a picture two tiles wide.
 
 One-beat bursts take a place each, so they bind in narrow pictures. With
 ``n1`` one-beat and ``n2`` two-beat bursts on each line of each frame, a
@@ -386,10 +397,13 @@ One-beat bursts take a place each, so they bind in narrow pictures. With
 cycles of fetch against ``144 * T`` cycles of blocks. A row has ``n1 = 2``
 and ``n2 = 2T - 1``, and a 4 KB split on every line turns one two-beat burst
 into two one-beat bursts. At ``L = 75`` the table below gives the share of
-the places that such a row needs. Pictures that need more than about 90%
-keep the block rate over their first few tile rows and then fall behind, so
-taller pictures of one tile, or of two to four tiles split on every line,
-miss the block rate at this latency (run B2 gives the cases).
+the places that such a row needs. A picture that needs about 90% or more
+holds the block rate over its first tile rows and then falls behind. Of
+pictures 16 tile rows high at ``L = 75`` (run B2), these miss it: one tile,
+aligned or split, two and three tiles with every line split in any group,
+and four tiles with every line split in the row's first or last group. Every
+picture three tile rows high, and every picture of five tiles or more,
+holds it.
 
 .. table:: Places needed by a 16-line tile row at L = 75
 
@@ -401,7 +415,7 @@ miss the block rate at this latency (run B2 gives the cases).
    3      84%           96%
    4      81%           90%
    5      79%           86%
-   30     69%           70%
+   30     73%           75%
    ====== ============= ===================
 
 5. Clocks, resets and modes

@@ -165,7 +165,7 @@ The following weaknesses are known and not closed by a test.
 * Metastability is not modelled. Crossings are tested with the APB clock at
   25 ns and 5 ns and a phase offset, not with random resolution.
 * The block rate is stated up to a memory latency of 75 cycles. A picture
-  one tile wide and four tile rows high holds it at 75 and slips at 77.
+  one tile wide and four tile rows high holds it up to 76 and slips at 77.
   Tall pictures of one tile, and of two to four tiles with every line split
   at 4 KB, slip at 75 and are listed misses of the rate sweep (run B2).
   Longer latencies are run only by hand.

@@ -73,8 +73,8 @@ none across 4 KB.
 =========
 
 The locked testbench passes all 12 runs on the RTL of commit ``181b227``,
-with LATENCY 29..29. ``one_tile`` holds 18 cycles at latency 75 and slips at
-77, so its margin is about two cycles of latency. The netlist bench
+with LATENCY 29..29. ``one_tile`` holds 18 cycles up to latency 76 and slips at
+77, so its margin is one cycle of latency. The netlist bench
 (``make netlist-bench``) now judges and reports each frame's longest
 interval between block starts, and on the RTL before the change its
 workload run failed at 19 cycles. The table compares the sweep before and

@@ -20,17 +20,13 @@ of the specification and of the port description (MCI Motion-Compensated
 Interpolator: Ports).
 
 Figures measured on the layout name the run that gave them, from the table
-of runs. This edition is for release 1.2. Run R7 is the whole sign-off of
-the layout that ``make gds`` builds at commit ``3dd8642``, run H4 is ``make
-handoff-check`` on that same layout, and run T3 records its clock tree.
-Runs R8 and R9 rebuilt the same layout from clean clones and gave the same
-sign-off figures, and run V3 is its release run (SIGNOFF PASS with
-``--release``).
-Release 1.3 adds one register bit by a functional ECO on that layout
-(section 9), and its figures stand in section 9 with the runs that gave
-them. When the layout changes, these are run again and the tables below renewed.
-Release 1.1's figures stand in runs R5, H3 and T2, and release 1.0's in
-runs R4, H2 and T1.
+of runs. This edition is for release 1.4. Run R12 is the whole sign-off of
+the layout that ``make gds`` builds at commit ``f772ad7``, from a clean
+clone, run H7 is ``make handoff-check`` on that same layout, and run L1
+records its placement seed and clock leaves. When the layout changes, these
+are run again and the tables below renewed. Release 1.2's figures stand in
+runs R7, H4 and T3, release 1.3's in runs R11, C4 and H6, release 1.1's in
+runs R5, H3 and T2, and release 1.0's in runs R4, H2 and T1.
 
 2. Views
 ========
@@ -71,8 +67,8 @@ met5 strap end of its own net, the obstructions cover every routing-layer
 shape of the GDS and each of the five models has the abstract's pins.
 ``make handoff-check`` times each model in a wrapper top and the block flat
 at the same corner, extraction and mode, and fails where an arc differs by
-more than 15 ps. In run H4 the arcs agreed within 11.0 ps at ss, 5.3 ps at
-tt and 5.1 ps at ff, and the shift models within 11.0 ps at ss and 5.4 ps at
+more than 15 ps. In run H7 the arcs agreed within 9.6 ps at ss, 12.0 ps at
+tt and 5.7 ps at ff, and the shift models within 9.6 ps at ss and 5.7 ps at
 ff.
 
 A later release must take the place of release 1.0 in a chip top without
@@ -92,7 +88,7 @@ The outline is the frozen one of the specification, section 7.5, a die of
 the lower left corner.
 
 Every signal pin is a single rectangle at the die edge, as the following
-table gives from the abstract of run H4. Positions run along the edge, x on
+table gives from the abstract of run H4, the same in run H7. Positions run along the edge, x on
 the north and south edges and y on the west and east edges, and name the
 pins' centres.
 
@@ -130,7 +126,7 @@ timing arc, as the AXI4 rules of section 7.1 explain.
 The block has one supply, VDD at 1.8 V, and its ground VSS. Its grid has
 met1 rails, met4 straps and horizontal met5 straps that run over the whole
 width. The supply pins are the met5 straps' ends at the west and east edges,
-as the following table gives from run H4. The chip's grid must join every
+as the following table gives from run H4, the same in run H7. The chip's grid must join every
 strap end on both edges in met5, since the drop below is computed with each
 end fed.
 
@@ -153,22 +149,22 @@ Static drop is judged against 3 % of the rail (54 mV), with 3.5 mW added for
 each SRAM, as the following table gives. The chip's own grid drop up to the
 strap ends comes on top of it.
 
-.. table:: Static IR drop of the block (run R7)
+.. table:: Static IR drop of the block (run R12)
 
    ============================ ============================= ========================
    Figure                       Value                         Source
    ============================ ============================= ========================
-   Sign-off, worst rail         13.6 mV, 0.76 %               R7, sign-off check ir
-   Own check, VDD at tt         26.8 mV, 1.49 %               R7, ``make ir-report``
-   Own check, VSS at tt         20.4 mV, 1.13 %               R7, ``make ir-report``
-   Own check, power taken       217.3 mW cells, 49.0 mW SRAM  R7, ``make ir-report``
+   Sign-off, worst rail         13.6 mV, 0.75 %               R12, sign-off check ir
+   Own check, VDD at tt         27.1 mV, 1.50 %               R12, ``make ir-report``
+   Own check, VSS at tt         20.5 mV, 1.14 %               R12, ``make ir-report``
+   Own check, power taken       208.6 mW cells, 49.0 mW SRAM  R12, ``make ir-report``
    ============================ ============================= ========================
 
 The own check takes every strap end as an ideal source and an activity of
-0.1. On the sign-off workload the block takes 224.0 mW at tt, of which
-89.2 mW is in the SRAMs and 40.2 mW in the clock network (run R7), an
-estimate on the SRAMs' typical view. Release 1.1 took 245.9 mW, 106.8 mW of
-it in the SRAMs, and release 1.0 262.0 mW. Power
+0.1. On the sign-off workload the block takes 224.6 mW at tt, of which
+89.3 mW is in the SRAMs and 39.3 mW in the clock network (run R12), an
+estimate on the SRAMs' typical view. Release 1.2 took 224.0 mW, release 1.1
+245.9 mW, 106.8 mW of it in the SRAMs, and release 1.0 262.0 mW. Power
 at ss and ff was not measured.
 
 5. Clocks and timing
@@ -184,28 +180,33 @@ is given in the following table, without derates. The mean is what the port
 budgets count from, so the chip's registers that talk to the block are to be
 clocked that much after the block's clock pin.
 
-.. table:: Clock insertion at the registers in ns, least / mean / greatest (run H4)
+.. table:: Clock insertion at the registers in ns, least / mean / greatest (run H7)
 
    ======= ========= ======================= ======================= =======================
    Clock   Sinks     ss, maximum RC          tt, nominal RC          ff, minimum RC
    ======= ========= ======================= ======================= =======================
-   clk     16,538    3.494 / 3.620 / 3.740   1.898 / 1.979 / 2.074   1.244 / 1.313 / 1.377
-   pclk    191       1.251 / 1.263 / 1.331   0.692 / 0.702 / 0.746   0.464 / 0.473 / 0.501
+   clk     16,552    3.371 / 3.501 / 3.605   1.827 / 1.913 / 1.986   1.206 / 1.270 / 1.321
+   pclk    192       1.075 / 1.110 / 1.194   0.597 / 0.619 / 0.673   0.401 / 0.416 / 0.450
    ======= ========= ======================= ======================= =======================
 
 These figures leave out the driving cell that the block's own constraints
 put on the clock ports. With it, as the block's checks time the clocks, the
-clk insertion at ss is 3.668 to 3.914 ns (run T3, ``make clock-sinks``),
-no later than release 1.0's 3.644 to 3.959 ns.
+clk insertion at ss is 3.503 to 3.737 ns (run R12, ``make clock-sinks``),
+no later than release 1.0's 3.644 to 3.959 ns (run L1). The mean at ss
+without the driving cell is 0.12 ns earlier than release 1.2's 3.620 ns, so
+a chip top balanced to release 1.2 sees the block's registers clocked that
+much earlier, which the early slack of the table in section 5.2 covers.
 
 The sinks are the flops. The 28 SRAM clock pins, each behind its own port
-gate, lie within the flops' range (run T3, ``make clock-sinks``). The clk
-tree's skew over flops and SRAM pins is 0.246 ns at ss, 0.176 ns at tt and
-0.133 ns at ff on each corner's extraction (run T3, ``make clock-sinks``),
+gate, lie within the flops' range (run R12, ``make clock-sinks``). The clk
+tree's skew over flops and SRAM pins is 0.234 ns at ss, 0.159 ns at tt and
+0.114 ns at ff on each corner's extraction (run R12, ``make clock-sinks``),
 within the project's own 0.28 ns target at every corner. The tree's leaves
 are copies of the clock gates, leaf buffers placed amid their flops and the
 SRAM port gates at their pins, early leaves of one gate merged after the
-tree, and the routed leaves levelled by size and delay cells (run T3).
+tree, and the routed leaves levelled by size and delay cells (run T3). A
+leaf that legalization took more than 120 um from its flops goes back to
+them before the tree (run L1).
 
 5.2 Port budgets
 ----------------
@@ -232,27 +233,27 @@ Through the models, with the chip's registers clocked at the mean insertion,
 the budgets leave the least slack below. Late slack is setup at an input and
 the latest output, early slack is hold.
 
-.. table:: Least slack on the budgets through the models in ns, late / early (run H4)
+.. table:: Least slack on the budgets through the models in ns, late / early (run H7)
 
    ============================ ================= ================= =================
    Ports                        ss                tt                ff
    ============================ ================= ================= =================
-   AXI inputs                   +0.805 / +0.460   +2.650 / +0.201   +3.344 / +0.110
-   AXI outputs                  +1.120 / +1.153   +2.653 / +0.590   +3.287 / +0.367
-   Vector inputs                +2.800 / +0.799   +4.128 / +0.390   +4.575 / +0.209
-   ``vec_ready``                +1.236 / +3.262   +3.172 / +1.684   +3.942 / +1.071
-   ``m_axis_tready``            +0.524 / +1.009   +2.679 / +0.475   +3.565 / +0.271
-   Stream outputs               +2.922 / +1.018   +3.877 / +0.503   +4.246 / +0.305
-   APB inputs                   +4.930 / +0.841   +9.548 / +0.387   +11.387 / +0.206
-   APB outputs, ``irq``         +10.615 / +1.003  +12.332 / +0.476  +13.023 / +0.286
-   ``scan_in[14:0]``            +1.874 / +0.772   +3.108 / +0.384   +3.600 / +0.218
-   ``scan_in[15]``              +12.377 / +1.277  +13.288 / +0.638  +13.657 / +0.384
+   AXI inputs                   +0.841 / +0.882   +2.597 / +0.420   +3.327 / +0.238
+   AXI outputs                  +1.281 / +1.055   +2.783 / +0.535   +3.392 / +0.327
+   Vector inputs                +3.071 / +0.934   +4.241 / +0.478   +4.651 / +0.291
+   ``vec_ready``                +1.578 / +2.722   +3.356 / +1.349   +4.069 / +0.837
+   ``m_axis_tready``            +0.849 / +1.075   +2.874 / +0.498   +3.669 / +0.261
+   Stream outputs               +3.077 / +0.663   +3.948 / +0.323   +4.289 / +0.196
+   APB inputs                   +6.804 / +0.842   +10.481 / +0.383  +11.944 / +0.226
+   APB outputs, ``irq``         +10.956 / +1.023  +12.519 / +0.490  +13.146 / +0.293
+   ``scan_in[14:0]``            +1.926 / +0.765   +3.133 / +0.389   +3.603 / +0.254
+   ``scan_in[15]``              +12.300 / +1.366  +13.241 / +0.694  +13.624 / +0.425
    ============================ ================= ================= =================
 
 Sign-off counts the same budgets from a reference register's derated clock
 arrival and drives the inputs with a ``sky130_fd_sc_hd__buf_4``. Its worst
-setup at ss, +0.104 ns, is a register path, so every port path has at least
-that much slack there (run R7).
+setup at ss, +0.276 ns, is a reset recovery path, so every port path has
+at least that much slack there (run R12).
 
 5.3 Using the models
 --------------------
@@ -369,15 +370,15 @@ high, which is block (0, 0). Within a frame ``vec_sof`` is ignored, and
 The block is an AXI4-Stream manager of 64-bit beats, four 4:2:2 pixels a
 beat in the order of the specification, section 1.2. ``m_axis_tlast`` marks
 the last of a block's 16 beats and ``m_axis_tuser`` the first beat of a
-frame. With ``m_axis_tready`` held high a block leaves every 18 cycles,
-376.9 Mpix/s against the 297 Mpix/s of 1080p at 120 Hz. With
+frame. With ``m_axis_tready`` held high and a memory latency of at most 75
+cycles, a block leaves every 18 cycles (section 7.1), 376.9 Mpix/s against the 297 Mpix/s of 1080p at 120 Hz. With
 ``m_axis_tready`` low the beat holds and the pipeline stops behind it.
 
 The latency from a block's first read address latched by the banks to its
 first beat valid on ``m_axis_tdata`` is exactly 29 cycles for every block,
 phase and vector (specification, section 4.4), and the chip's line-delay
 matching depends on it. It read 29 to 29 in every frame on the RTL and the
-final netlist (run R7, ``make netlist-bench``).
+final netlist (run R12, ``make netlist-bench``).
 
 7.4 APB port
 ------------
@@ -394,15 +395,15 @@ START. In release 1.2 a write with bit 12 set is refused.
 ============
 
 Every flop is a scan flop on one of 16 chains, which run from ``scan_in[n]``
-to ``scan_out[n]`` as the following table gives for the layout of run R7.
+to ``scan_out[n]`` as the following table gives for the layout of run R12.
 
-.. table:: Scan chains (run R7, build/flow/reports/scan_chains.txt)
+.. table:: Scan chains (run R12, build/flow/reports/scan_chains.txt)
 
    ========== ======= ==================================
    Chains     Clock   Flops
    ========== ======= ==================================
-   0 to 14    clk     1,098 to 1,110 each, 16,538 in all
-   15         pclk    191
+   0 to 14    clk     1,100 to 1,108 each, 16,552 in all
+   15         pclk    192
    ========== ======= ==================================
 
 In shift ``scan_mode`` and ``scan_en`` are both 1 (specification, section
@@ -415,41 +416,37 @@ registers hold shifted values until ``presetn`` and the configuration writes
 func both ports are held at 0, ``scan_in`` is timed with the AXI port's
 budget so that each chain's first flop keeps its checks, and ``scan_out`` is
 a false path. A pattern shifts through each
-chain of the final netlist at its length (run R7, ``make scan-shift``).
+chain of the final netlist at its length (run R12, ``make scan-shift``).
 
-9. Releases 1.2 and 1.3
-=======================
+9. Releases
+===========
 
-Release 1.3 is release 1.2's routed layout changed by a functional ECO
-(specification, section 7.6). Every cell of release 1.2 keeps its place,
-orientation and size, and the outline, pins, supply grid and macros stay,
-so the abstract is pin for pin that of release 1.0 and a chip top placed
-against release 1.2 takes release 1.3 unchanged. The ECO adds gates and two
-flops in free sites and removes gates, so it changes the base layers as well
-as the metals, and every mask of the block is new. A metal-only ECO would
-need spare cells placed in the base layers beforehand, and release 1.2 has
-none. A later change that must keep the base layers therefore needs a base
-release with spare cells first.
+Release 1.4 is a new layout in the frozen outline, with the pins and supply
+pins of release 1.0 (run H7, ``PINS MATCH``), so a chip top placed against
+an earlier release takes it unchanged. Its RTL holds CLASS3_FALLBACK, which
+release 1.3 added by a functional ECO on release 1.2's layout, and the fetch
+change of the specification, sections 4.2 and 4.3. Every mask of the block
+is new. Release 1.3 was not signed off, since 5 pins of its own nets stayed
+over the slew limit at ss (run R11). The table compares the three releases.
 
-The table gives release 1.3's figures from its sign-off run on a clean
-clone (run R11), its layout (run C4) and its views (run H6). Release 1.3 is
-not signed off: the slew limit is broken by at most 46 ps at ss on two of
-the ECO's own nets, as ``signoff/pending`` lists.
+.. table:: Releases 1.2 to 1.4
 
-.. table:: Release 1.3 against release 1.2
+   ================================ ================= ================= =================
+   Figure                           Release 1.2       Release 1.3       Release 1.4
+   ================================ ================= ================= =================
+   Setup WNS, worst                 +0.104 ns         +0.085 ns         +0.276 ns
+   Hold WNS, worst                  +0.055 ns         +0.056 ns         +0.110 ns
+   clk skew at ss                   0.246 ns          0.259 ns          0.234 ns
+   clk insertion at ss              3.668 to 3.914    3.669 to 3.929    3.503 to 3.737
+   Longest interval between block   19 cycles         19 cycles         18 cycles
+   starts, latency 75
+   Power at tt                      224.0 mW          224.1 mW          224.6 mW
+   Sign-off                         SIGNOFF PASS      SIGNOFF OPEN      SIGNOFF PASS
+   Runs                             R7, H4            R11, C4, H6       R12, H7
+   ================================ ================= ================= =================
 
-   ================================ ===================== =====================
-   Figure                           Release 1.2           Release 1.3
-   ================================ ===================== =====================
-   Setup WNS, worst (func ss)       +0.104 ns             +0.085 ns
-   Hold WNS, worst                  +0.055 ns             +0.056 ns
-   clk skew ss / tt / ff            0.246 / 0.176 /       0.259 / 0.185 /
-                                    0.133 ns              0.138 ns
-   clk insertion at ss              3.668 to 3.914 ns     3.669 to 3.929 ns
-   Pins and supply pins             as release 1.0        as release 1.0 (H6)
-   Slew and load at ss              met                   5 pins over slew
-   Sign-off                         SIGNOFF PASS          SIGNOFF OPEN
-   ================================ ===================== =====================
+Releases 1.2 and 1.3 keep the 18-cycle block rate only away from tile-row
+starts, as the testbench of release 1.4 shows on their RTL (run B2).
 
 10. Not checked
 ===============
@@ -459,7 +456,7 @@ the ECO's own nets, as ``signoff/pending`` lists.
 - The SRAM views are typical only. Paths inside the block through the SRAMs
   are timed at ss and ff on that view with a 10 % derate, so the block's own
   slack at those corners is an estimate. No boundary arc of the models
-  passes through an SRAM (run H4).
+  passes through an SRAM (run H7).
 - The abstract was read back by the layout tool and its models timed in a
   wrapper, but no chip top was placed, routed, extracted or checked for DRC
   and LVS against it.

@@ -100,44 +100,43 @@ for the file in the design column.
    ================ ============================================= ============================================= ==========
    Column           Command                                       Design                                        Commit
    ================ ============================================= ============================================= ==========
-   RTL              ``run_netlist_bench.sh --rtl``                RTL files of design.json                      2c5b41e
-   Placed netlist   ``run_netlist_bench.sh NETLIST``              build/flow/6_detail_place.v (sha256 735ff2b7) 3c134cb
-   Final netlist    ``run_netlist_bench.sh NETLIST``              build/flow/final.v (sha256 06e243fb)          2c5b41e
+   RTL              ``run_netlist_bench.sh --rtl``                RTL files of design.json                      f772ad7
+   Final netlist    ``run_netlist_bench.sh NETLIST``              build/flow/final.v (sha256 e19ecc35)          f772ad7
    ================ ============================================= ============================================= ==========
 
-The next table gives block_cycles, then the least and greatest LATENCY, for
-each frame. A still or workload row covers the frames of its run, which read
-the same in each. An axis is listed under the clamps where both its low and
-its high clamp are reached. Section 4.4 requires a latency of exactly 29
-cycles and section 4.5 a block every 18 cycles.
+The next table gives the longest interval between two block starts, then the
+least and greatest LATENCY, for each frame. A still or workload row covers
+the frames of its run, which read the same in each. An axis is listed under
+the clamps where both its low and its high clamp are reached. Section 4.4
+requires a latency of exactly 29 cycles and section 4.5 a block every 18
+cycles.
 
 .. table:: Block rate and latency, cycles
 
-   ================ ====== ============================= ================== ============ ============ ============
-   Frame            k      Offset clamps reached         Memory latency     RTL          Placed       Final
-   ================ ====== ============================= ================== ============ ============ ============
-   vectors_k0       0      next x and y                  75                 18.00 29..29 18.00 29..29 18.00 29..29
-   vectors_k1       1      previous x, next x and y      3                  18.00 29..29 18.00 29..29 18.00 29..29
-   vectors_k2       2      all eight                     40                 18.00 29..29 18.00 29..29 18.00 29..29
-   vectors_k3       3      all eight                     16                 18.00 29..29 18.00 29..29 18.00 29..29
-   vectors_k4       4      all eight                     64                 18.00 29..29 18.00 29..29 18.00 29..29
-   vectors_k5       5      all eight                     75                 18.00 29..29 18.00 29..29 18.00 29..29
-   vectors_k6       6      all eight                     3                  18.00 29..29 18.00 29..29 18.00 29..29
-   vectors_k7       7      previous x and y, next x      40                 18.00 29..29 18.00 29..29 18.00 29..29
-   vectors_k8       8      previous x and y              16                 18.00 29..29 18.00 29..29 18.00 29..29
-   still_k0 to k8   0 to 8 none, zero vectors            0, 9, 23, 40, 75   18.00 29..29 18.00 29..29 18.00 29..29
-   workload         4      none, vx 5 to 11, vy 1 to 7   0, 16, 40, 64, 75  18.00 29..29 18.00 29..29 18.00 29..29
-   ================ ====== ============================= ================== ============ ============ ============
+   ================ ====== ============================= ================== ============ ============
+   Frame            k      Offset clamps reached         Memory latency     RTL          Final
+   ================ ====== ============================= ================== ============ ============
+   vectors_k0       0      next x and y                  75                 18 29..29    18 29..29
+   vectors_k1       1      previous x, next x and y      3                  18 29..29    18 29..29
+   vectors_k2       2      all eight                     40                 18 29..29    18 29..29
+   vectors_k3       3      all eight                     16                 18 29..29    18 29..29
+   vectors_k4       4      all eight                     64                 18 29..29    18 29..29
+   vectors_k5       5      all eight                     75                 18 29..29    18 29..29
+   vectors_k6       6      all eight                     3                  18 29..29    18 29..29
+   vectors_k7       7      previous x and y, next x      40                 18 29..29    18 29..29
+   vectors_k8       8      previous x and y              16                 18 29..29    18 29..29
+   still_k0 to k8   0 to 8 none, zero vectors            0, 9, 23, 40, 75   18 29..29    18 29..29
+   workload         4      none, vx 5 to 11, vy 1 to 7   0, 16, 40, 64, 75  18 29..29    18 29..29
+   ================ ====== ============================= ================== ============ ============
 
-Every beat of every frame matched the expected stream, and the placed and
-final netlists agree with the RTL in every figure. The RTL and final columns
-come from ``make netlist-bench`` inside ``make signoff`` of run R7, on a
-clean clone at commit ``3dd8642``, the layout of release 1.2. The final
-netlist's build took 403 s. The
-placed column is of the placed netlist before the clock tree redesign of
-runs T1 and T2. Those copied the clock gates, merged some of the copies
-again and added clock buffers, and the sign-off equivalence check of run R7
-proved the final netlist equal to the RTL.
+Every beat of every frame matched the expected stream, and the final
+netlist agrees with the RTL in every figure. Both columns come from ``make
+netlist-bench`` inside ``make signoff`` of run R12, on a clean clone at
+commit ``f772ad7``, the layout of release 1.4. The final netlist's build
+took 167 s. The sign-off equivalence check of run R12 proved the final
+netlist equal to the RTL. Pictures sixteen tile rows high of one tile, and
+of two to four tiles with every line split at 4 KB, slip at a memory
+latency of 75 cycles, as section 4.5 of the specification and run B2 give.
 
 4. Timing through the banks
 ===========================
@@ -145,17 +144,17 @@ proved the final netlist equal to the RTL.
 The banks' timing views are typical only, and sign-off derates their cells
 by 10 % at every corner, so the figures below are estimates. They are the
 worst slack of each kind of path through the banks in mode func, from the
-sign-off timing reports of run R7 (layout of commit ``3dd8642``).
+sign-off timing reports of run R12 (layout of commit ``f772ad7``).
 
 .. table:: Worst slack through the banks, ns (estimates)
 
    ==================================== ========= ========= =========
    Path                                 ss        tt        ff
    ==================================== ========= ========= =========
-   Setup into the bank input pins       +5.114    +6.946    +7.740
-   Setup, read data to staging flops    +1.606    +2.661    +3.113
-   Hold into the bank input pins        +0.431    +0.233    +0.149
-   Hold, read data to staging flops     +4.775    +4.866    +4.919
+   Setup into the bank input pins       +4.735    +6.771    +7.637
+   Setup, read data to staging flops    +2.082    +2.887    +3.247
+   Hold into the bank input pins        +0.459    +0.242    +0.158
+   Hold, read data to staging flops     +4.787    +4.893    +4.966
    ==================================== ========= ========= =========
 
 The read data path is the half-cycle path from the banks' falling-edge read

@@ -53,6 +53,11 @@ hand-off run compares the timing models with flat timing of the block.
    H6    h6_handoff              hand-off views                                                                views of C4, pins as 1.0
    R11   r11_signoff             GDS, sign-off  +0.085    0.00     +0.056  95 edges  0       6.41 mm2 die      1.2 PASS, 1.3 OPEN on slew
    V4    v4_release.txt          release run    +0.085    0.00     +0.056  95 edges  0       6.41 mm2 die      SIGNOFF FAIL with --release
+   B2    b2_row_starts           RTL bench                                                                     rate held at row starts
+   K3    k3_shift_entry          RTL bench                                                                     port check across shift
+   L1    l1_layout               GDS (trials)   +0.276    0.00     +0.110  3 edges   not run 6.41 mm2 die      leaves moved back, seed 3
+   R12   r12_signoff             GDS, sign-off  +0.276    0.00     +0.110  3 edges   0       6.41 mm2 die      SIGNOFF PASS, release 1.4
+   H7    h7_handoff              hand-off views                                                                arcs within 12.0 ps, pins as 1.0
    ===== ======================= ============== ========= ======== ======= ========= ======= ================= ============================
 
 [1] The flow's own slack of the kept design at ss and ff (``make gate``), not

@@ -757,6 +757,11 @@ pictures, whose misses stand in ``tests/rate/misses.txt`` (section 4.5).
 A port-control model of the macro (``tests/sram_ports/mci_sram_port_check.sv``)
 is listed with the SRAM's bench model in ``signoff/mci.toml``, so it is bound
 to every macro in every bench run, on the RTL and on netlists, and fails the
-run on a breach of the port rule of section 5.5. ``make sram-ports``
-shows it failing on two bad gates from ``tests/cases/sram_ports/``: one
-enabled by the select alone, and one without the core reset term.
+run on a breach of the port rule of section 5.5. It times rule 1 against
+the longer of the mode's period and the last interval between ``clk``
+edges, so a run that enters shift in mid-frame is judged at each clock as
+it runs. ``make sram-ports`` shows it failing on two bad gates from
+``tests/cases/sram_ports/``: one enabled by the select alone, and one
+without the core reset term. ``make sram-ports-shift`` enters shift in
+mid-frame, shifts at 40 ns and resets, and shows the check failing on a
+clock held low in shift.

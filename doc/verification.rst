@@ -174,6 +174,11 @@ The following weaknesses are known and not closed by a test.
 * ``make class3-bench`` runs on the RTL only. The class 3 function reaches
   the final netlist through the equivalence proofs, since the sign-off
   command runs the released bench, which has no class 3 runs.
+* A read's two cycles from request to bank latch never stop (specification,
+  section 4.3), so a fill cannot meet a released group's last read. No
+  directed run holds the output at latency 1 right after a release. The
+  stalls run drops ``m_axis_tready`` at every slot at latency 16 and at
+  random at latency 24.
 * The SRAM port check allows at least 60 ns without an edge while
   ``scan_mode`` is high, whatever the shift clock, and reports a functional
   clock that slows without ``scan_mode`` at its first slow edge (run K3).

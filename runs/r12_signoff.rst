@@ -79,4 +79,5 @@ sweep passed 120 of its 132 cases, the other 12 being its listed misses
   the windows' group ends (``doc/verification.rst``).
 - ``runs/signoff.csv`` still holds release 1.3's ``mci_eco1`` rows of run
   R11, since the ECO's configuration is no longer run.
-- The release run on this clone is run V5.
+- The release run on this clone, run V5 (``runs/v5_release.txt``), ended
+  in SIGNOFF PASS with 30 checks, the record check added.

@@ -58,6 +58,7 @@ hand-off run compares the timing models with flat timing of the block.
    L1    l1_layout               GDS (trials)   +0.276    0.00     +0.110  3 edges   not run 6.41 mm2 die      leaves moved back, seed 3
    R12   r12_signoff             GDS, sign-off  +0.276    0.00     +0.110  3 edges   0       6.41 mm2 die      SIGNOFF PASS, release 1.4
    H7    h7_handoff              hand-off views                                                                arcs within 12.0 ps, pins as 1.0
+   V5    v5_release.txt          release run    +0.276    0.00     +0.110  3 edges   0       6.41 mm2 die      SIGNOFF PASS with --release
    ===== ======================= ============== ========= ======== ======= ========= ======= ================= ============================
 
 [1] The flow's own slack of the kept design at ss and ff (``make gate``), not

@@ -51,7 +51,7 @@ typical-only timing and power views are estimates and are marked so.
 | Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | R12 |
 | Mutants | 26 of 30 and 14 of 20 caught | 100% and 95% caught (listed in `doc/verification.rst`) | R12 |
 | Equivalence | final netlist equals the RTL | passed at sign-off (equiv, rtl) and proved in CI (`make equiv-final`) | R12 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed | R12, V5 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed; SIGNOFF PASS with `--release`, 30 checks (the record check added) | R12, V5 |
 
 ## Releases
 
@@ -67,7 +67,7 @@ deterministic, so the final DEF and netlist come out the same.
 | 1.1 | `5bc7cac` | `100b61e` | R5: SIGNOFF OPEN, 28 checks passed, the power goal open; V2: SIGNOFF FAIL with `--release` | 42.2 mW | 245.9 mW | 0.252 / 0.156 / 0.110 ns | 3.59 to 3.84 ns | 1,549 |
 | 1.2 | `3dd8642` | `3c510d0`, `c14cc90` | R7, R8, R9, R10, R11: SIGNOFF PASS, 29 checks; V3: SIGNOFF PASS with `--release`, 30 checks | 40.8 mW | 224.0 mW | 0.246 / 0.176 / 0.133 ns | 3.67 to 3.91 ns | 1,025 |
 | 1.3 (not signed off) | `ceaad37` (`make eco`) | `d656172` | R11: SIGNOFF OPEN, 29 checks passed, slew open (5 pins, 1.046 ns); V4: SIGNOFF FAIL with `--release` | not measured | 224.1 mW | 0.259 / 0.185 / 0.138 ns | 3.67 to 3.93 ns | 0 added |
-| 1.4 | `f772ad7` | this commit | R12: SIGNOFF PASS, 29 checks; V5: release run | 39.9 mW | 224.6 mW | 0.234 / 0.159 / 0.114 ns | 3.50 to 3.74 ns | 1,168 |
+| 1.4 | `f772ad7` | this commit | R12: SIGNOFF PASS, 29 checks; V5: SIGNOFF PASS with `--release`, 30 checks | 39.9 mW | 224.6 mW | 0.234 / 0.159 / 0.114 ns | 3.50 to 3.74 ns | 1,168 |
 
 Release 1.4 is a new layout of the RTL in the frozen outline, with release
 1.0's pins (run H7, `PINS MATCH`). Its fetch keeps a block every 18 cycles
@@ -121,7 +121,9 @@ counted here.
 The early sign-off (`make signoff-early`) runs `signoff run --early` on
 `build/flow/6_detail_place.def`, which judges the lock, the constraints and
 the taps in the func and shift modes. Its best verdict is SIGNOFF PARTIAL,
-and CI fails on any other verdict or when either mode was not judged.
+and CI fails on any other verdict or when either mode was not judged. From
+a clean clone `.ci/run` took 23.7 minutes on this machine at commit
+`ec3e808`, with the release run V5 going on beside it.
 
 The whole sign-off is `make signoff`. It builds the layout to GDS, runs the
 project's own checks on it, and last the sign-off command whole, `signoff

@@ -79,9 +79,9 @@ waits for six groups, groups are released by their last reading line, and a
 burst's place is reused as its last beat arrives (specification, sections
 4.2, 4.3 and 4.5, run B2). The AXI traffic keeps its limits of 48 bursts of
 one or two beats. Tall pictures of one tile, and of two to four tiles whose
-every line crosses a 4 KB boundary, need more bursts than those 48 places
-carry at a latency of 75 cycles, and slip; they stand as listed misses of
-`make rate-sweep`. The RTL also holds CLASS3_FALLBACK (specification,
+every line crosses a 4 KB boundary (for four tiles, in a row's first or last
+group), need 90% to 143% of what those 48 places carry at a latency of 75
+cycles, and slip. They stand as listed misses of `make rate-sweep`. The RTL also holds CLASS3_FALLBACK (specification,
 section 2.5), which release 1.3 added by a functional ECO, so every mask is
 new. `make signoff` from a clean clone with `--record` (run R12) passes every
 own check and ends in **SIGNOFF PASS** with 29 checks, so release 1.4 is

@@ -348,6 +348,20 @@ sram-ports-shift:
 rate-sweep:
 	tests/rate/run_rate_sweep.sh
 
+# Block rate at the edges of its stated envelope of picture and memory
+# latency, with the runs that must slip beyond it
+.PHONY: rate-envelope
+
+rate-envelope:
+	tests/rate/run_rate_envelope.sh
+
+# Configuration writes completing 2 to 8 pclk cycles after START, over 48
+# phases of pclk against clk, on the RTL
+.PHONY: start-refusal
+
+start-refusal:
+	tests/registers/run_start_refusal.sh
+
 # CLASS3_FALLBACK runs: the testbench with its class 3 runs added by patch,
 # on the RTL
 .PHONY: class3-bench
@@ -375,12 +389,13 @@ signoff-early: $(FLOW_DIR)/6_detail_place.odb
 	$(PYTHON) scripts/check_early.py $(SIGNOFF_OUT)/early/report.json --modes $(EARLY_MODES)
 
 # Continuous integration: function checks, the SRAM port checks, the rate
-# sweep and the class 3 runs, the flow at full size through routing and GDS,
-# the early sign-off on the placed design, the gate on the final layout, the
-# own checks, the bench on the final netlist and the final netlist against
-# the RTL
-ci: model-test signoff-function sram-ports sram-ports-shift rate-sweep class3-bench gds check-floorplan \
-    signoff-early gate scan-shift scan-reset clock-sinks ir-report netlist-bench test-checks equiv-final
+# sweep and envelope, the refusal after START, the class 3 runs, the flow at
+# full size through routing and GDS, the early sign-off on the placed design,
+# the gate on the final layout, the own checks, the bench on the final
+# netlist and the final netlist against the RTL
+ci: model-test signoff-function sram-ports sram-ports-shift rate-sweep rate-envelope start-refusal class3-bench \
+    gds check-floorplan signoff-early gate scan-shift scan-reset clock-sinks ir-report netlist-bench test-checks \
+    equiv-final
 
 # =============================================================================
 # Whole sign-off

@@ -36,11 +36,11 @@ Bench runs are named by their plusargs.
    R14   low    scan outputs unconstrained in func, resets unconstrained in shift scan outputs false in func, every port budgeted in shift         signoff --early in both modes
    R15   low    a registered ready would duplicate a transfer                     a ready input may enable its edge register in the same cycle     test=stalls, test=workload (ready held high)
    C1    high   half-line bursts at pitch 3840 cross 4 KB (bytes 4064 to 4127)    a two-beat burst that would cross 4 KB is split in two           test=shapes (full_width: pitch 3840, 4 KB base)
-   C2    high   24 bursts in flight sustain only 52 cycles of memory latency      48 bursts in flight, rate stated up to 75 cycles. Row starts     test=workload and test=shapes (one_tile, workload 64 bytes
-                                                                                  gain lead as blocks 0 to 3 wait for two groups only, groups      below a page) at memory latency 75, make rate-sweep (run B2)
-                                                                                  are released by their last reading line and the frame's first
-                                                                                  block waits for six groups. Tall pictures of 1 to 4 tiles
-                                                                                  exceed the places and are listed misses (section 4.5)
+   C2    high   24 bursts in flight sustain only 52 cycles of memory latency      48 bursts in flight. Row starts gain lead as blocks 0 to 3 wait   test=workload and test=shapes (one_tile, workload 64 bytes
+                                                                                  for two groups only, groups are released by their last reading    below a page) at memory latency 75, make rate-sweep (run B2)
+                                                                                  line and the frame's first block waits for six groups. The rate
+                                                                                  holds up to latency 75 in pictures of five tiles or more or of
+                                                                                  three tile rows at most, and up to 52 in any (section 4.5)
    C3    med    vectors offered before START were dropped until the next sof      vec_ready low until START reaches the core, then sof search      test=registers (estimator ahead of START)
    C4    med    presetn alone mid-frame could report DONE for the wrong frame     frame continues, BUSY from the core's running level, pready low  test=apb_reset
    ===== ====== ================================================================= ================================================================ =========================================================
@@ -110,8 +110,9 @@ held. The findings are given in the table below.
                 for its refill, about 143 cycles a tile                           7 wait for the tile's third group (section 4.3)
    D3    med    a read held by output credit between its request and its latch    the two cycles from request to latch run on the free clock, so   test=stalls drops tready at each slot at latency 16, not
                 could meet the fill of its released group at latency 1            no read is held there (section 4.3)                              at 1; no directed test at latency 1 exists
-   D4    med    "more than about 90%" cannot be judged: 2 tiles aligned and 4     section 4.5 names the pictures that miss at latency 75 and the   make rate-sweep with its listed misses (run B2)
-                tiles split need the same 90% and only one misses                 pipeline delays behind the count
+   D4    med    "more than about 90%" cannot be judged: 2 tiles aligned and 4     section 4.5 states where the rate holds: up to latency 75 in     make rate-sweep with its listed misses (run B2), make
+                tiles split need the same 90% and only one misses                 pictures of five tiles or more or of three tile rows at most,    rate-envelope (run B3)
+                                                                                  up to 52 in any, and names the 16-row pictures that miss at 75
    D5    low    a one-tile picture has 147 cycles of lead for a row's second      stated in section 4.5                                            test=shapes (one_tile) at latency 75; run B2 (slips at
                 group, not 216                                                                                                                     77)
    D6    low    two sentences were wrong: the ring's contents and the rows that   reworded (sections 4.2 and 4.5)                                  none

@@ -341,17 +341,14 @@ description, section 2, and the specification, sections 4.2 and 4.5.
    Errors                              RRESP not 0 counted in AXI_ERRORS, data used as received
    ``m_axi_rlast``                     not used, since beats are counted
    Read rate needed                    128 beats of 32 bytes per tile of 144 cycles, over a tile row
-   Full block rate held up to          75 cycles from the address handshake to the first data
+   Full block rate held at             the memory latencies of the specification, section 4.5,
+                                       counted from the address handshake to the first data
                                        handshake of the burst, where 1 is the next ``clk`` edge
    =================================== =============================================================
 
-The 128 beats per 144 cycles are 3.0 GB/s at 106 MHz. By the count of the
-specification, section 4.5, 48 bursts in flight keep a 30-tile row's rate
-up to 103 cycles of memory latency, which is not run. The block rate is stated and measured up to 75 cycles, where every
-block starts 18 cycles after the one before it. Pictures of one tile, and of
-two to four tiles whose lines all cross a 4 KB boundary, need more one-beat
-bursts than 48 places carry at that latency, so taller ones of them slip
-(specification, section 4.5).
+The 128 beats per 144 cycles are 3.0 GB/s at 106 MHz. The memory latency
+at which the block rate holds depends on the picture's width and height,
+since each burst holds one of the 48 places for its whole latency.
 
 7.2 Vector link
 ---------------
@@ -370,9 +367,10 @@ high, which is block (0, 0). Within a frame ``vec_sof`` is ignored, and
 The block is an AXI4-Stream manager of 64-bit beats, four 4:2:2 pixels a
 beat in the order of the specification, section 1.2. ``m_axis_tlast`` marks
 the last of a block's 16 beats and ``m_axis_tuser`` the first beat of a
-frame. With ``m_axis_tready`` held high and a memory latency of at most 75
-cycles, a block leaves every 18 cycles (section 7.1), 376.9 Mpix/s against the 297 Mpix/s of 1080p at 120 Hz. With
-``m_axis_tready`` low the beat holds and the pipeline stops behind it.
+frame. With ``m_axis_tready`` held high and a memory latency at which the
+block rate holds (section 7.1), a block leaves every 18 cycles, 376.9 Mpix/s
+against the 297 Mpix/s of 1080p at 120 Hz. With ``m_axis_tready`` low the
+beat holds and the pipeline stops behind it.
 
 The latency from a block's first read address latched by the banks to its
 first beat valid on ``m_axis_tdata`` is exactly 29 cycles for every block,

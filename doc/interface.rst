@@ -85,10 +85,11 @@ falls within a frame when the conditioner's output is full.
 A beat is taken in a cycle with ``m_axis_tvalid`` and ``m_axis_tready`` high.
 Beats of a frame are in the order of section 1.2 of the specification. With
 ``m_axis_tready`` held high, records offered at the link's full rate and a
-memory latency of at most 75 cycles, the stream gives a block every 18
-cycles and the latency of section 4.4. The specification, section 4.5, gives
-the tall pictures of one to four tiles that fall behind at that latency. With ``m_axis_tready`` low the beat and its
-sidebands hold, and the block's pipeline stops behind it.
+memory latency at which section 4.5 of the specification states the block
+rate, the stream gives a block every 18 cycles and the latency of section
+4.4. With
+``m_axis_tready`` low the beat and its sidebands hold, and the block's
+pipeline stops behind it.
 
 5. APB registers
 ================
@@ -143,9 +144,11 @@ their values through ``presetn``. A write whose value breaks the field rules
 above (a nonzero bit that must be 0, or a field outside its range) is refused
 with ``apb_pslverr`` and leaves the register unchanged. A write while a START
 request is waiting for the core's acknowledge is refused in the same way,
-since the core may be sampling the registers. At the rated clocks this lasts
-at most 3 ``pclk`` cycles after the START access. A write while a frame runs
-is taken and applies from the next START.
+since the core may be sampling the registers. At the rated clocks a write
+that completes 2 or 3 ``pclk`` cycles after the START access is refused, one
+that completes 4 cycles after it is refused at some phases of the two
+clocks, and one that completes 5 or more cycles after it is taken (run A1).
+A write while a frame runs is taken and applies from the next START.
 
 5.2 START, BUSY and DONE
 ------------------------

@@ -134,9 +134,8 @@ netlist agrees with the RTL in every figure. Both columns come from ``make
 netlist-bench`` inside ``make signoff`` of run R12, on a clean clone at
 commit ``f772ad7``, the layout of release 1.4. The final netlist's build
 took 167 s. The sign-off equivalence check of run R12 proved the final
-netlist equal to the RTL. Pictures sixteen tile rows high of one tile, and
-of two to four tiles with every line split at 4 KB, slip at a memory
-latency of 75 cycles, as section 4.5 of the specification and run B2 give.
+netlist equal to the RTL. Section 4.5 of the specification gives the memory
+latencies at which the block rate holds in other pictures (runs B2 and B3).
 
 4. Timing through the banks
 ===========================

@@ -287,8 +287,10 @@ first group of a row's first tile and the last group of a row's last tile.
 A two-beat burst that would cross a 4 KB boundary is split into two one-beat
 bursts. The bursts of a group go line by line, each line's previous-frame
 burst before its next-frame burst, because a window takes at most half a
-beat a cycle and the two windows must fill side by side. At most 48 bursts
-are outstanding. Bursts use one ID, so data returns in order.
+beat a cycle and the two windows must fill side by side. This order is the
+design's own and is not promised at the port, where the order of bursts
+within the groups being filled is free (port description, section 2). At
+most 48 bursts are outstanding. Bursts use one ID, so data returns in order.
 
 A group is released in the cycle in which the last read that can touch it
 is requested, two cycles before the banks latch that read. A fill of the
@@ -375,8 +377,12 @@ the burst. A latency of 1 puts the first data handshake at the ``clk`` edge
 right after the address handshake. A burst holds its place for ``L + 2``
 cycles with one beat and ``L + 3`` with two. By the count below a row of 30
 tiles keeps its rate up to ``L = 103``, or 101 with every line split at 4 KB.
-These latencies are not run. The block rate is stated for memory latencies
-up to 75 cycles.
+These latencies are not run.
+
+The block rate holds at memory latencies from 1 to 75 cycles in every
+picture of five tiles or more and in every picture of at most three tile
+rows, and from 1 to 52 cycles in every picture. Taller pictures of one to
+four tiles can fall behind above ``L = 52`` (runs B2 and B3).
 
 Row starts need the most lead. The third group of a row's first tile is
 claimed when the previous row's second-to-last tile releases its second
@@ -384,9 +390,10 @@ group, and its first reader is block 4 of the row, a tile and four blocks
 (216 cycles) later, against ``L + 70`` cycles for its fill. In a picture one
 tile wide a row's second group is claimed at S8 of block 7 two rows before,
 147 cycles ahead of its first reader, so such a picture four tile rows high
-holds the rate up to ``L = 76`` and slips from 77 (run B2). The frame's first block waits for six
-groups, two tile rows of a picture one tile wide and the first tile row and
-one group of a picture two tiles wide.
+without 4 KB splits holds the rate up to ``L = 76`` and slips from 77 (run
+B2). The frame's first block waits for six groups, two tile rows of a
+picture one tile wide and the first tile row and one group of a picture two
+tiles wide.
 
 One-beat bursts take a place each, so they bind in narrow pictures. With
 ``n1`` one-beat and ``n2`` two-beat bursts on each line of each frame, a
@@ -396,14 +403,16 @@ One-beat bursts take a place each, so they bind in narrow pictures. With
 
 cycles of fetch against ``144 * T`` cycles of blocks. A row has ``n1 = 2``
 and ``n2 = 2T - 1``, and a 4 KB split on every line turns one two-beat burst
-into two one-beat bursts. At ``L = 75`` the table below gives the share of
-the places that such a row needs. A picture that needs about 90% or more
-holds the block rate over its first tile rows and then falls behind. Of
-pictures 16 tile rows high at ``L = 75`` (run B2), these miss it: one tile,
-aligned or split, two and three tiles with every line split in any group,
-and four tiles with every line split in the row's first or last group. Every
-picture three tile rows high, and every picture of five tiles or more,
-holds it.
+into two one-beat bursts. A row of one tile split on every line has
+``n1 = 4`` and ``n2 = 0``, and its ``128 * (L + 2) / 48`` cycles stay within
+144 only up to ``L = 52``, the bound that holds for every picture.
+
+A share of the places over 100% makes a tall picture fall behind, but a
+share under 100% does not ensure the block rate. Of pictures 16 tile rows
+high at ``L = 75``, these fall behind (run B2): one tile, aligned or split,
+two and three tiles with every line split in any group, and four tiles with
+every line split in the second group of the row's first or last tile. The
+table below gives the share that a 16-line tile row needs at ``L = 75``.
 
 .. table:: Places needed by a 16-line tile row at L = 75
 
@@ -750,7 +759,12 @@ run) and ``FIGURE latency_cycles N`` (runs without contention), and checks
 LATENCY reads 29 for both bounds. ``make rate-sweep`` runs the sustained
 run at a memory latency of 75 cycles on pictures of every width from 1 to 30
 tiles, with and without a 4 KB split on every line, and on tall narrow
-pictures, whose misses stand in ``tests/rate/misses.txt`` (section 4.5).
+pictures, whose misses stand in ``tests/rate/misses.txt``. ``make
+rate-envelope`` runs the pictures and latencies of ``tests/rate/envelope.txt``
+at the edges of the envelope of section 4.5, and fails a run that holds the
+block rate where the table says it slips, or the reverse. ``make
+start-refusal`` writes each configuration register 2 to 8 ``pclk`` cycles
+after a START, over 48 phases of ``pclk`` against ``clk``.
 ``make class3-bench`` runs the testbench with the class 3 runs of release
 1.3 added by ``tests/class3/mci_tb.patch``.
 

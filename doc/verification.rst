@@ -91,6 +91,15 @@ The checks below run on the RTL beside the sign-off command's bench.
                                   at 4 KB in the row's first tile, and 1 to 8 tiles and 16 tile
                                   rows, aligned or split in each group in turn, with the
                                   misses listed in ``tests/rate/misses.txt`` (run B2)
+   ``make rate-envelope``         the workload run on the 124 pictures and latencies of
+                                  ``tests/rate/envelope.txt``: 1 to 4 tiles of at most three
+                                  tile rows at latency 75, aligned and split in each group,
+                                  5 to 30 tiles of 30 to 135 tile rows at latency 75, 1 to
+                                  4 tiles of 60 and 135 tile rows at latencies 1 to 52, and
+                                  four runs at its edge, three of which must slip (run B3)
+   ``make start-refusal``         a write to each configuration register that completes 2
+                                  to 8 ``pclk`` cycles after a START, over 48 phases of
+                                  ``pclk`` against ``clk``, with the outcome read back (run A1)
    ``make class3-bench``          the vectors, core reset, APB reset and register runs with
                                   the class 3 cases and CLASS3_FALLBACK writes that
                                   ``tests/class3/mci_tb.patch`` adds to a copy of the bench
@@ -164,13 +173,17 @@ The following weaknesses are known and not closed by a test.
   its small ``fail`` functions and keeps every process under that length.
 * Metastability is not modelled. Crossings are tested with the APB clock at
   25 ns and 5 ns and a phase offset, not with random resolution.
-* The block rate is stated up to a memory latency of 75 cycles. A picture
-  one tile wide and four tile rows high holds it up to 76 and slips at 77.
-  Tall pictures of one tile, and of two to four tiles with every line split
-  at 4 KB, slip at 75 and are listed misses of the rate sweep (run B2).
-  Longer latencies are run only by hand.
-* The rate sweep runs on the RTL. The final netlist's block rate comes from
-  the netlist bench's three runs.
+* The envelope of the block rate (specification, section 4.5) rests on
+  sample pictures. Pictures split on every line are run at 60 tile rows at
+  most, since the memory model holds 4 MB, and pictures of 135 tile rows
+  only with pitches of ``128 * TILES`` bytes. Latencies between those of
+  ``tests/rate/envelope.txt`` and above 75 are not run.
+* The rate sweep and the envelope run on the RTL. The final netlist's block
+  rate comes from the netlist bench's three runs.
+* The refusal after START is run on the RTL in zero-delay simulation at the
+  rated clocks, where each synchronizer resolves the same way at a given
+  phase. It shows at which phases a write that completes 4 ``pclk`` cycles
+  after START is refused, not how likely that is in silicon.
 * ``make class3-bench`` runs on the RTL only. The class 3 function reaches
   the final netlist through the equivalence proofs, since the sign-off
   command runs the released bench, which has no class 3 runs.

@@ -59,6 +59,8 @@ hand-off run compares the timing models with flat timing of the block.
    R12   r12_signoff             GDS, sign-off  +0.276    0.00     +0.110  3 edges   0       6.41 mm2 die      SIGNOFF PASS, release 1.4
    H7    h7_handoff              hand-off views                                                                arcs within 12.0 ps, pins as 1.0
    V5    v5_release.txt          release run    +0.276    0.00     +0.110  3 edges   0       6.41 mm2 die      SIGNOFF PASS with --release
+   B3    b3_rate_envelope        RTL bench                                                                     124 runs as the envelope says
+   A1    a1_start_refusal        RTL bench                                                                     refused to 3, taken from 5
    ===== ======================= ============== ========= ======== ======= ========= ======= ================= ============================
 
 [1] The flow's own slack of the kept design at ss and ff (``make gate``), not

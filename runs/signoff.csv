@@ -15,19 +15,3 @@ mci,setup_slack_ns,0.276239
 mci,synth_cells,47753
 mci,timed_endpoints,74633
 mci,wire_length_um,4.35048e+06
-mci_eco1,bench_block_cycles,18
-mci_eco1,bench_latency_cycles,29
-mci_eco1,cell_area_um2,819277
-mci_eco1,core_area_um2,6.29457e+06
-mci_eco1,die_area_um2,6.40773e+06
-mci_eco1,excepted_endpoints,608
-mci_eco1,exceptions,17
-mci_eco1,hold_slack_ns,0.05584
-mci_eco1,max_delays_ns,49.433
-mci_eco1,period_ns,9.433
-mci_eco1,pixel_rate_mpix_s,376.889
-mci_eco1,power_mw,224.076
-mci_eco1,setup_slack_ns,0.085345
-mci_eco1,synth_cells,47807
-mci_eco1,timed_endpoints,74603
-mci_eco1,wire_length_um,4.58615e+06

@@ -32,7 +32,7 @@ typical-only timing and power views are estimates and are marked so.
 | Hold | 50 ps uncertainty, every corner and mode | +0.459 ns at ss, +0.242 at tt, +0.131 at ff (func and shift); reset removal +0.110 ns at ff | R12 |
 | Paths through the SRAMs | met at ss, tt, ff | estimates: setup into the SRAM pins +4.735 ns at ss and +7.637 at ff, half-cycle read path +2.082 at ss and +3.247 at ff, hold into the SRAM pins +0.459 at ss, +0.242 at tt and +0.158 at ff | R12 |
 | Scan shift | 25 MHz shift, 16 chains | setup +17.37 ns at ss, hold as func; every chain shifts at its length | R12, `make scan-shift` |
-| Block rate | at most 18 cycles a block | largest interval between two block starts 18 cycles in every frame on the RTL and the final netlist, memory latency 0 to 75; at latency 75, 120 of 132 picture shapes hold it and 12 tall pictures of one to four tiles are listed misses | R12, B2, `make netlist-bench`, `make rate-sweep` |
+| Block rate | at most 18 cycles a block | held at memory latencies from 1 to 75 cycles in pictures of five tiles or more or of at most three tile rows, and from 1 to 52 in every picture (specification, section 4.5); taller pictures of one to four tiles can fall behind above 52, and 12 of them at 75 are listed misses of the rate sweep. The bench's runs read 18 cycles at most in every frame on the RTL and the final netlist | R12, B2, B3, `make netlist-bench`, `make rate-sweep`, `make rate-envelope` |
 | Pixel rate | at least 297 Mpix/s | 376.9 Mpix/s (64 x 106 / 18) | R12 |
 | Latency | exactly 29 cycles | 29..29 in every frame, RTL and final netlist | R12, `make netlist-bench` |
 | Size | about 80,000 instances and fourteen 256x32 macros | 47,753 synthesized cells with the 14 macros; 62,223 placed cells without fill and taps. Four lanes are the top of the accepted range, and the planned count was an estimate; nothing is padded (specification, section 7.1) | R12 |
@@ -71,22 +71,19 @@ deterministic, so the final DEF and netlist come out the same.
 
 Release 1.4 is a new layout of the RTL in the frozen outline, with release
 1.0's pins (run H7, `PINS MATCH`). Its fetch keeps a block every 18 cycles
-at tile-row starts up to a memory latency of 75 cycles, where releases 1.2
-and 1.3 let the first block of a tile row start 19 cycles after the one
-before (43 with a 4 KB split, 48 in a picture one tile wide). Blocks 0 to 3
-of a tile wait only for the groups they can read, the frame's first block
-waits for six groups, groups are released by their last reading line, and a
-burst's place is reused as its last beat arrives (specification, sections
-4.2, 4.3 and 4.5, run B2). The AXI traffic keeps its limits of 48 bursts of
-one or two beats. Tall pictures of one tile, and of two to four tiles whose
-every line crosses a 4 KB boundary (for four tiles, in a row's first or last
-group), need 90% to 143% of what those 48 places carry at a latency of 75
-cycles, and slip. They stand as listed misses of `make rate-sweep`. The RTL also holds CLASS3_FALLBACK (specification,
-section 2.5), which release 1.3 added by a functional ECO, so every mask is
-new. `make signoff` from a clean clone with `--record` (run R12) passes every
-own check and ends in **SIGNOFF PASS** with 29 checks, so release 1.4 is
-signed off at its targets. Only the project's own clock power target (39.9 mW
-against 35 mW) stays open in `signoff/pending`.
+at tile-row starts, where releases 1.2 and 1.3 let the first block of a tile
+row start 19 cycles after the one before at a memory latency of 75 (43 with
+a 4 KB split, 48 in a picture one tile wide). Blocks 0 to 3 of a tile wait
+only for the groups they can read, the frame's first block waits for six
+groups, groups are released by their last reading line, and a burst's place
+is reused as its last beat arrives (specification, sections 4.2, 4.3 and
+4.5, run B2). The AXI traffic keeps its limits of 48 bursts of one or two
+beats. The RTL also holds CLASS3_FALLBACK (specification, section 2.5),
+which release 1.3 added by a functional ECO, so every mask is new. `make
+signoff` from a clean clone with `--record` (run R12) passes every own check
+and ends in **SIGNOFF PASS** with 29 checks, so release 1.4 is signed off at
+its targets. Only the project's own clock power target (39.9 mW against 35
+mW) stays open in `signoff/pending`.
 
 Release 1.3 was release 1.2's routed layout changed by the functional ECO
 of `eco/class3/`. It was not signed off, since 5 pins of the ECO's own nets
@@ -103,19 +100,20 @@ lists each one.
 ## Use
 
 The test command is `make ci`. It runs the model tests, the sign-off
-command's function checks (lock, design, bench, coverage, mutants), the
-SRAM port check on the RTL, on two bad port gates and across the entry into
-scan shift, the rate sweep at a memory latency of 75 cycles with its listed
-misses, the class 3 runs of the patched testbench, the flow at full size
-through detailed routing and GDS, the floorplan check, the early sign-off
-on the placed design, the gate on the final layout against
-`signoff/pending` (an unconstrained endpoint, a constraint that matches
-nothing, an illegal macro, an unconnected supply, an unrouted net, or a
-router violation or negative slack that the open items do not list fails
-it), the scan shift, the core reset after scan shift with the SRAM port
-check, the clock skew and IR checks, the bench on the final netlist, the
-own checks on broken inputs, and the proof of the final netlist against the
-RTL. A clock skew miss that `signoff/pending` lists is reported and not
+command's function checks (lock, design, bench, coverage, mutants), the SRAM
+port check on the RTL, on two bad port gates and across the entry into scan
+shift, the rate sweep at a memory latency of 75 cycles with its listed
+misses, the runs at the edges of the block rate's envelope, the
+configuration writes after START, the class 3 runs of the patched testbench,
+the flow at full size through detailed routing and GDS, the floorplan check,
+the early sign-off on the placed design, the gate on the final layout
+against `signoff/pending` (an unconstrained endpoint, a constraint that
+matches nothing, an illegal macro, an unconnected supply, an unrouted net,
+or a router violation or negative slack that the open items do not list
+fails it), the scan shift, the core reset after scan shift with the SRAM
+port check, the clock skew and IR checks, the bench on the final netlist,
+the own checks on broken inputs, and the proof of the final netlist against
+the RTL. A clock skew miss that `signoff/pending` lists is reported and not
 counted here.
 
 The early sign-off (`make signoff-early`) runs `signoff run --early` on
@@ -156,6 +154,8 @@ signoff SIGNOFF_ARGS="--record -j 14"` took 40.4 minutes at commit
 | `make sram-ports` | the bench with the SRAM port-control model on the RTL, and on two bad port gates that it must catch |
 | `make sram-ports-shift` | a frame entered into scan shift at the functional clock, shifted at 40 ns and reset, with the port check on every macro, and a held clock it must report |
 | `make rate-sweep` | the workload run at memory latency 75 on 132 picture shapes, against the misses in `tests/rate/misses.txt` |
+| `make rate-envelope` | the workload run on the pictures and latencies of `tests/rate/envelope.txt`, each of which must hold the block rate or slip as the table says |
+| `make start-refusal` | configuration writes completing 2 to 8 `pclk` cycles after START, over 48 phases of the clocks, against the refusal of the port description |
 | `make class3-bench` | the testbench with the class 3 runs of `tests/class3/mci_tb.patch`, on the RTL |
 | `make netlist-bench` | latency and the longest interval between block starts over every phase and the vector corners, on the RTL and the final netlist |
 | `make scan-shift` | a pattern through each of the 16 chains of the final netlist |
@@ -192,7 +192,7 @@ the pictures, KLayout merges the GDS, Verilator runs the bench and Debian's
 | `rtl/` | SystemVerilog, one module a file |
 | `model/` | reference model and the generator of the bench cases in `tests/cases/` |
 | `tb/` | self-checking bench and the quiet SRAM model |
-| `tests/` | model tests, generated cases, the hand-off checks' small cases (`cases/abstract`, `cases/abstract_pins`, `cases/readback`), the four-state check, scan shift, netlist bench, rate sweep, class 3 runs, SRAM port checks, own checks' bad inputs |
+| `tests/` | model tests, generated cases, the hand-off checks' small cases (`cases/abstract`, `cases/abstract_pins`, `cases/readback`), the four-state check, scan shift, netlist bench, rate sweep and envelope, refusal after START, class 3 runs, SRAM port checks, own checks' bad inputs |
 | `eco/class3/` | release 1.3, outside the build: the patch, the changed registers, the ECO's layout steps, its design file and frozen-check exceptions, and the mutants of the patch's lines, which run at commit `d656172` |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | kit set-up, one script per layout stage, GDS merge, hand-off views |

@@ -401,7 +401,8 @@ One-beat bursts take a place each, so they bind in narrow pictures. With
 
 ``32 * (n1 * (L + 2) + n2 * (L + 3)) / 48``
 
-cycles of fetch against ``144 * T`` cycles of blocks. A row has ``n1 = 2``
+cycles of fetch against ``144 * T`` cycles of blocks, and the ratio of the
+two is the share of the places that the row needs. A row has ``n1 = 2``
 and ``n2 = 2T - 1``, and a 4 KB split on every line turns one two-beat burst
 into two one-beat bursts. A row of one tile split on every line has
 ``n1 = 4`` and ``n2 = 0``, and its ``128 * (L + 2) / 48`` cycles stay within

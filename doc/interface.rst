@@ -160,7 +160,9 @@ bit 0 has no effect and is not refused.
 
 BUSY reads 1 from the access that started a frame until the APB side has
 taken that frame's done request, and reads 0 while the core is in reset.
-After ``presetn`` alone it reads the core's synchronized running state. DONE
+A core reset abandons a running frame, so BUSY reads 0 after it until the
+next START. After ``presetn`` alone it reads the core's synchronized
+running state. DONE
 is set when the done request is taken, together with the new counter values,
 and a START clears it. Writing 1 to STATUS bit 1 clears DONE; where the clear
 and a new done request meet in one cycle, DONE is set. ``irq`` is DONE and

@@ -120,8 +120,8 @@ The early sign-off (`make signoff-early`) runs `signoff run --early` on
 `build/flow/6_detail_place.def`, which judges the lock, the constraints and
 the taps in the func and shift modes. Its best verdict is SIGNOFF PARTIAL,
 and CI fails on any other verdict or when either mode was not judged. From
-a clean clone `.ci/run` took 23.7 minutes on this machine at commit
-`ec3e808`, with the release run V5 going on beside it.
+a clean clone `.ci/run` took 27.1 minutes on this machine at commit
+`4102679`.
 
 The whole sign-off is `make signoff`. It builds the layout to GDS, runs the
 project's own checks on it, and last the sign-off command whole, `signoff
